@@ -1,0 +1,78 @@
+module xpoint_bank (
+    input clk,
+    input rst_n,
+    input write_enable,
+    input [6:0] write_address,
+    input [63:0] write_data,
+    input read_enable,
+    input [6:0] read_address,
+    output reg [63:0] read_data,
+    input bist_active,
+    input bist_write_enable,
+    input [6:0] bist_write_address,
+    input [63:0] bist_write_data,
+    input bist_read_enable,
+    input [6:0] bist_read_address
+);
+
+    reg ram_write_enable;
+    reg [6:0] ram_write_address;
+    reg [63:0] ram_write_data;
+    reg ram_read_enable;
+    reg [6:0] ram_read_address;
+    reg read_done;
+
+    wire next_write_enable;
+    wire next_read_enable;
+    wire [63:0] ram_read_data;
+
+    // function or test side
+    assign next_write_enable = bist_active ? bist_write_enable : write_enable;
+    assign next_read_enable = bist_active ? bist_read_enable : read_enable;
+
+    // pin registers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ram_write_enable <= 1'b0;
+            ram_read_enable <= 1'b0;
+            read_done <= 1'b0;
+        end else begin
+            ram_write_enable <= next_write_enable;
+            ram_read_enable <= next_read_enable;
+            read_done <= ram_read_enable;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (next_write_enable) begin
+            ram_write_address <= bist_active ? bist_write_address : write_address;
+            ram_write_data <= bist_active ? bist_write_data : write_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (next_read_enable) begin
+            ram_read_address <= bist_active ? bist_read_address : read_address;
+        end
+    end
+
+    fakeregfile_128x64 u_ram (
+        .rclk(clk),
+        .wclk(clk),
+        .ren_in(ram_read_enable),
+        .wen_in(ram_write_enable),
+        .raddr_in(ram_read_address),
+        .waddr_in(ram_write_address),
+        .wdata_in(ram_write_data),
+        .wmask_in({64{1'b1}}),
+        .rdata_out(ram_read_data)
+    );
+
+    // read data register
+    always @(posedge clk) begin
+        if (read_done) begin
+            read_data <= ram_read_data;
+        end
+    end
+
+endmodule
