@@ -1,0 +1,305 @@
+module config_unit (
+  input          clk,
+  input          rst_n,
+
+  input  [7:0]   req_valid,
+  input  [511:0] req_beat0,
+  input  [511:0] req_beat1,
+  output [7:0]   req_take,
+
+  input  [7:0]   resp_slot_full,
+  output [7:0]   resp_valid,
+  output [63:0]  resp_beat0,
+  output [63:0]  resp_beat1,
+
+  input  [7:0]   cnt_discard,
+  input  [7:0]   cnt_runt,
+  input  [7:0]   cnt_extra,
+  input  [7:0]   cnt_cell_in,
+  input  [7:0]   cnt_cell_out,
+  input  [31:0]  cnt_plane,
+
+  input          st_running,
+  input          st_done,
+  input          st_fail,
+  input          st_timeout,
+  input          st_aborted,
+  input  [31:0]  st_fail_plane,
+  input  [31:0]  st_fail_egress,
+
+  output [7:0]   port_enable,
+  output [3:0]   plane_enable,
+  output [15:0]  hol_limit
+);
+
+  localparam [31:0] ID_VALUE = 32'h43425801;
+
+  // request selection
+  reg         pick_valid;
+  reg  [2:0]  pick_port;
+  reg  [59:0] pick_beat0;
+  reg  [63:0] pick_beat1;
+  reg  [2:0]  last_port;
+
+  reg  [7:0]  resp_valid_q;
+  reg  [63:0] resp_beat0_q;
+  reg  [63:0] resp_beat1_q;
+
+  wire [7:0]  in_service;
+  wire [7:0]  candidates;
+  wire [7:0]  take;
+  wire [2:0]  take_index;
+  wire [59:0] take_beat0;
+  wire [63:0] take_beat1;
+
+  // a response still in the pipe counts as a full slot
+  assign in_service = (pick_valid ? (8'd1 << pick_port) : 8'd0) | resp_valid_q;
+  assign candidates = req_valid & ~resp_slot_full & ~in_service;
+  assign take = rotate_pick(candidates, last_port);
+  assign take_index = encode8(take);
+  assign take_beat0 = req_beat0[take_index * 64 +: 60];
+  assign take_beat1 = req_beat1[take_index * 64 +: 64];
+
+  function [7:0] rotate_pick;
+    input [7:0] request;
+    input [2:0] last;
+    reg   [2:0] index;
+    reg         found;
+    integer     k;
+    begin
+      rotate_pick = 8'd0;
+      found = 1'b0;
+      for (k = 1; k <= 8; k = k + 1) begin
+        index = last + k[2:0];
+        if (!found && request[index]) begin
+          rotate_pick[index] = 1'b1;
+          found = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function [2:0] encode8;
+    input [7:0] onehot;
+    integer n;
+    begin
+      encode8 = 3'd0;
+      for (n = 0; n < 8; n = n + 1) begin
+        if (onehot[n]) begin
+          encode8 = encode8 | n[2:0];
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_port <= 3'd0;
+      last_port <= 3'd7;
+    end else begin
+      pick_valid <= |take;
+      if (|take) begin
+        pick_port <= take_index;
+        last_port <= take_index;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (|take) begin
+      pick_beat0 <= take_beat0;
+      pick_beat1 <= take_beat1;
+    end
+  end
+
+  // request decode
+  wire        is_write;
+  wire [7:0]  index;
+  wire [31:0] write_data;
+  wire [4:0]  group;
+  wire [2:0]  member;
+  wire        mapped;
+  wire        do_write;
+
+  assign is_write = pick_beat1[63];
+  assign index = pick_beat1[39:32];
+  assign write_data = pick_beat1[31:0];
+  assign group = index[7:3];
+  assign member = index[2:0];
+  assign mapped = (group == 5'd0) | ((group == 5'd1) & !member[2]) | ((group >= 5'd2) & (group <= 5'd6));
+  assign do_write = pick_valid & is_write;
+
+  // writable registers
+  reg  [31:0] scratch;
+  reg  [7:0]  port_enable_q;
+  reg  [3:0]  plane_enable_q;
+  reg  [15:0] hol_limit_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      scratch <= 32'd0;
+      port_enable_q <= 8'hFF;
+      plane_enable_q <= 4'hF;
+      hol_limit_q <= 16'd1024;
+    end else if (do_write & (group == 5'd0)) begin
+      case (member)
+        3'd1: scratch <= write_data;
+        3'd2: port_enable_q <= write_data[7:0];
+        3'd3: plane_enable_q <= write_data[3:0];
+        3'd4: hol_limit_q <= write_data[15:0];
+        default: scratch <= scratch;
+      endcase
+    end
+  end
+
+  // event counters
+  reg  [15:0] plane_events;
+  wire [127:0] discard_count;
+  wire [127:0] runt_count;
+  wire [127:0] extra_count;
+  wire [127:0] cells_in_count;
+  wire [127:0] cells_out_count;
+  wire [63:0]  plane_count;
+
+  genvar i;
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : gen_plane_events
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          plane_events[p * 4 +: 4] <= 4'd0;
+        end else begin
+          plane_events[p * 4 +: 4] <= {3'd0, cnt_plane[p]} + {3'd0, cnt_plane[4 + p]} + {3'd0, cnt_plane[8 + p]} + {3'd0, cnt_plane[12 + p]} + {3'd0, cnt_plane[16 + p]} + {3'd0, cnt_plane[20 + p]} + {3'd0, cnt_plane[24 + p]} + {3'd0, cnt_plane[28 + p]};
+        end
+      end
+      event_counter #(
+        .STEP_BITS (4)
+      ) u_plane_cells (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (do_write & (index == 8'h08 + p)),
+        .step  (plane_events[p * 4 +: 4]),
+        .count (plane_count[p * 16 +: 16])
+      );
+    end
+    for (i = 0; i < 8; i = i + 1) begin : gen_port_events
+      event_counter #(
+        .STEP_BITS (1)
+      ) u_discard (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (do_write & (index == 8'h10 + i)),
+        .step  (cnt_discard[i]),
+        .count (discard_count[i * 16 +: 16])
+      );
+      event_counter #(
+        .STEP_BITS (1)
+      ) u_runt (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (do_write & (index == 8'h18 + i)),
+        .step  (cnt_runt[i]),
+        .count (runt_count[i * 16 +: 16])
+      );
+      event_counter #(
+        .STEP_BITS (1)
+      ) u_extra (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (do_write & (index == 8'h20 + i)),
+        .step  (cnt_extra[i]),
+        .count (extra_count[i * 16 +: 16])
+      );
+      event_counter #(
+        .STEP_BITS (1)
+      ) u_cells_in (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (do_write & (index == 8'h28 + i)),
+        .step  (cnt_cell_in[i]),
+        .count (cells_in_count[i * 16 +: 16])
+      );
+      event_counter #(
+        .STEP_BITS (1)
+      ) u_cells_out (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (do_write & (index == 8'h30 + i)),
+        .step  (cnt_cell_out[i]),
+        .count (cells_out_count[i * 16 +: 16])
+      );
+    end
+  endgenerate
+
+  // read value before this cycle's write
+  reg  [31:0] read_value;
+
+  always @(*) begin
+    case (group)
+      5'd0: begin
+        case (member)
+          3'd0: read_value = ID_VALUE;
+          3'd1: read_value = scratch;
+          3'd2: read_value = {24'd0, port_enable_q};
+          3'd3: read_value = {28'd0, plane_enable_q};
+          3'd4: read_value = {16'd0, hol_limit_q};
+          3'd5: read_value = {27'd0, st_aborted, st_timeout, st_fail, st_done, st_running};
+          3'd6: read_value = st_fail_plane;
+          default: read_value = st_fail_egress;
+        endcase
+      end
+      5'd1: read_value = member[2] ? 32'd0 : {16'd0, plane_count[member[1:0] * 16 +: 16]};
+      5'd2: read_value = {16'd0, discard_count[member * 16 +: 16]};
+      5'd3: read_value = {16'd0, runt_count[member * 16 +: 16]};
+      5'd4: read_value = {16'd0, extra_count[member * 16 +: 16]};
+      5'd5: read_value = {16'd0, cells_in_count[member * 16 +: 16]};
+      5'd6: read_value = {16'd0, cells_out_count[member * 16 +: 16]};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // value after the write
+  reg  [31:0] result;
+
+  always @(*) begin
+    if (is_write & (group == 5'd0) & (member == 3'd1)) begin
+      result = write_data;
+    end else if (is_write & (group == 5'd0) & (member == 3'd2)) begin
+      result = {24'd0, write_data[7:0]};
+    end else if (is_write & (group == 5'd0) & (member == 3'd3)) begin
+      result = {28'd0, write_data[3:0]};
+    end else if (is_write & (group == 5'd0) & (member == 3'd4)) begin
+      result = {16'd0, write_data[15:0]};
+    end else if (is_write & mapped & (group != 5'd0)) begin
+      result = 32'd0;
+    end else begin
+      result = read_value;
+    end
+  end
+
+  // response towards the egress port of the requesting ingress port
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      resp_valid_q <= 8'd0;
+    end else begin
+      resp_valid_q <= pick_valid ? (8'd1 << pick_port) : 8'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pick_valid) begin
+      resp_beat0_q <= {4'h2, pick_beat0[59:0]};
+      resp_beat1_q <= {pick_beat1[63], pick_beat1[62] | !mapped, pick_beat1[61:32], result};
+    end
+  end
+
+  assign req_take = take;
+  assign resp_valid = resp_valid_q;
+  assign resp_beat0 = resp_beat0_q;
+  assign resp_beat1 = resp_beat1_q;
+  assign port_enable = port_enable_q;
+  assign plane_enable = plane_enable_q;
+  assign hol_limit = hol_limit_q;
+
+endmodule

@@ -1,0 +1,460 @@
+module egress_port #(
+  parameter W         = 4,
+  parameter ADDR_BITS = ((W + 3) / 4 == 2) ? 7 : 6
+) (
+  input          clk,
+  input          rst_n,
+
+  output         out_valid,
+  output         out_sop,
+  output [63:0]  out_data,
+  input          out_ready,
+
+  input  [3:0]   arr_valid,
+  input  [11:0]  arr_src,
+  input  [15:0]  arr_seq,
+  input  [3:0]   arr_eslot,
+
+  output [3:0]   ren,
+  output [ADDR_BITS-1:0] raddr,
+  input  [255:0] rdata,
+
+  input          resp_valid,
+  input  [63:0]  resp_beat0,
+  input  [63:0]  resp_beat1,
+  output         resp_slot_full,
+
+  output         ret_valid,
+  output [2:0]   ret_src,
+  output [1:0]   ret_plane,
+  output         ret_eslot,
+  output         cnt_cell_out
+);
+
+  localparam ESLOTS  = (W + 3) / 4;
+  localparam ENTRIES = 32 * ESLOTS;
+
+  // reorder state, entry (p, i, s) at (8p+i)*ESLOTS+s
+  reg  [ENTRIES-1:0]   present;
+  reg  [ENTRIES*4-1:0] entry_seq;
+  reg  [31:0]          expected;
+  reg  [2:0]           last_flow;
+
+  // next data cell
+  reg         next_valid;
+  reg  [2:0]  next_src;
+  reg  [1:0]  next_plane;
+  reg         next_eslot;
+
+  wire [ENTRIES-1:0] match;
+  wire [7:0]         flow_ready;
+  wire [7:0]         flow_pick;
+  wire [2:0]         flow_index;
+  wire [ENTRIES-1:0] entry_pick;
+  wire [1:0]         pick_plane;
+  wire               pick_eslot;
+  wire               decide;
+
+  genvar e;
+  genvar f;
+  genvar q;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : gen_match
+      assign match[e] = present[e] & (entry_seq[e * 4 +: 4] == expected[((e / ESLOTS) % 8) * 4 +: 4]);
+      assign entry_pick[e] = match[e] & flow_pick[(e / ESLOTS) % 8];
+    end
+    for (f = 0; f < 8; f = f + 1) begin : gen_flow
+      wire [4*ESLOTS-1:0] flow_match;
+      for (q = 0; q < 4 * ESLOTS; q = q + 1) begin : gen_gather
+        assign flow_match[q] = match[((q / ESLOTS) * 8 + f) * ESLOTS + (q % ESLOTS)];
+      end
+      assign flow_ready[f] = |flow_match;
+    end
+  endgenerate
+
+  assign decide = !next_valid & (|flow_ready);
+  assign flow_pick = rotate_pick(flow_ready, last_flow);
+  assign flow_index = encode8(flow_pick);
+  assign pick_plane = entry_plane(entry_pick);
+  assign pick_eslot = (ESLOTS == 2) ? entry_odd(entry_pick) : 1'b0;
+
+  // first requester after the flow served last
+  function [7:0] rotate_pick;
+    input [7:0] request;
+    input [2:0] last;
+    reg   [2:0] index;
+    reg         found;
+    integer     k;
+    begin
+      rotate_pick = 8'd0;
+      found = 1'b0;
+      for (k = 1; k <= 8; k = k + 1) begin
+        index = last + k[2:0];
+        if (!found && request[index]) begin
+          rotate_pick[index] = 1'b1;
+          found = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function [2:0] encode8;
+    input [7:0] onehot;
+    integer n;
+    begin
+      encode8 = 3'd0;
+      for (n = 0; n < 8; n = n + 1) begin
+        if (onehot[n]) begin
+          encode8 = encode8 | n[2:0];
+        end
+      end
+    end
+  endfunction
+
+  function [1:0] entry_plane;
+    input [ENTRIES-1:0] onehot;
+    integer n;
+    begin
+      entry_plane = 2'd0;
+      for (n = 0; n < ENTRIES; n = n + 1) begin
+        if (onehot[n]) begin
+          entry_plane = entry_plane | n[ESLOTS+3:ESLOTS+2];
+        end
+      end
+    end
+  endfunction
+
+  function entry_odd;
+    input [ENTRIES-1:0] onehot;
+    integer n;
+    begin
+      entry_odd = 1'b0;
+      for (n = 1; n < ENTRIES; n = n + 2) begin
+        entry_odd = entry_odd | onehot[n];
+      end
+    end
+  endfunction
+
+  // arrivals set an entry, a decision clears it
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : gen_entry
+      localparam integer PLANE = e / (8 * ESLOTS);
+      localparam integer SRC   = (e / ESLOTS) % 8;
+      localparam integer SLOT  = e % ESLOTS;
+      wire arrive;
+      assign arrive = arr_valid[PLANE] & (arr_src[PLANE * 3 +: 3] == SRC[2:0]) & (arr_eslot[PLANE] == SLOT[0]);
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          present[e] <= 1'b0;
+        end else if (arrive) begin
+          present[e] <= 1'b1;
+        end else if (decide & entry_pick[e]) begin
+          present[e] <= 1'b0;
+        end
+      end
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          entry_seq[e * 4 +: 4] <= 4'd0;
+        end else if (arrive) begin
+          entry_seq[e * 4 +: 4] <= arr_seq[PLANE * 4 +: 4];
+        end
+      end
+    end
+    for (f = 0; f < 8; f = f + 1) begin : gen_expected
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          expected[f * 4 +: 4] <= 4'd0;
+        end else if (decide & flow_pick[f]) begin
+          expected[f * 4 +: 4] <= expected[f * 4 +: 4] + 4'd1;
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_flow <= 3'd7;
+    end else if (decide) begin
+      last_flow <= flow_index;
+    end
+  end
+
+  // response slot
+  reg         resp_full;
+  reg  [63:0] resp_data0;
+  reg  [63:0] resp_data1;
+
+  // cell being read
+  reg         cur_valid;
+  reg         cur_resp;
+  reg  [2:0]  cur_src;
+  reg  [1:0]  cur_plane;
+  reg         cur_eslot;
+  reg  [2:0]  cur_beat;
+
+  // bank read data stage, skid and output registers
+  reg         d_valid;
+  reg         d_resp;
+  reg  [1:0]  d_plane;
+  reg  [2:0]  d_beat;
+  reg  [2:0]  d_src;
+  reg         d_eslot;
+
+  reg         s_valid;
+  reg         s_sop;
+  reg         s_last;
+  reg  [2:0]  s_src;
+  reg  [1:0]  s_plane;
+  reg         s_eslot;
+  reg  [63:0] s_data;
+
+  reg         o_valid;
+  reg         o_sop;
+  reg         o_last;
+  reg  [2:0]  o_src;
+  reg  [1:0]  o_plane;
+  reg         o_eslot;
+  reg  [63:0] o_data;
+
+  wire        launch;
+  wire        cell_end;
+  wire        load;
+  wire        load_resp;
+  wire        load_next;
+
+  // a new beat goes into the pipe only when the data stage is sure to empty
+  assign launch = cur_valid & (!d_valid | !s_valid);
+  assign cell_end = launch & (cur_beat == 3'd7);
+  assign load = !cur_valid | cell_end;
+  assign load_resp = load & resp_full & !(cur_valid & cur_resp);
+  assign load_next = load & !load_resp & next_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (decide) begin
+      next_valid <= 1'b1;
+    end else if (load_next) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      next_src <= 3'd0;
+      next_plane <= 2'd0;
+      next_eslot <= 1'b0;
+    end else if (decide) begin
+      next_src <= flow_index;
+      next_plane <= pick_plane;
+      next_eslot <= pick_eslot;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_resp <= 1'b0;
+      cur_beat <= 3'd0;
+    end else if (load_resp) begin
+      cur_valid <= 1'b1;
+      cur_resp <= 1'b1;
+      cur_beat <= 3'd0;
+    end else if (load_next) begin
+      cur_valid <= 1'b1;
+      cur_resp <= 1'b0;
+      cur_beat <= 3'd0;
+    end else if (cell_end) begin
+      cur_valid <= 1'b0;
+      cur_resp <= 1'b0;
+      cur_beat <= 3'd0;
+    end else if (launch) begin
+      cur_beat <= cur_beat + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cur_src <= 3'd0;
+      cur_plane <= 2'd0;
+      cur_eslot <= 1'b0;
+    end else if (load_next) begin
+      cur_src <= next_src;
+      cur_plane <= next_plane;
+      cur_eslot <= next_eslot;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      resp_full <= 1'b0;
+    end else if (resp_valid) begin
+      resp_full <= 1'b1;
+    end else if (cell_end & cur_resp) begin
+      resp_full <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (resp_valid) begin
+      resp_data0 <= resp_beat0;
+      resp_data1 <= resp_beat1;
+    end
+  end
+
+  // bank read
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : gen_ren
+      assign ren[p] = launch & !cur_resp & (cur_plane == p);
+    end
+    if (ESLOTS == 2) begin : gen_raddr_two
+      assign raddr = {cur_src, cur_eslot, cur_beat};
+    end else begin : gen_raddr_one
+      assign raddr = {cur_src, cur_beat};
+    end
+  endgenerate
+
+  // data stage
+  wire        absorbed;
+  wire        depart;
+  wire [63:0] d_data;
+  wire        d_sop;
+  wire        d_last;
+
+  assign depart = o_valid & out_ready;
+  assign absorbed = d_valid & (!s_valid | depart);
+  assign d_sop = (d_beat == 3'd0);
+  assign d_last = !d_resp & (d_beat == 3'd7);
+  assign d_data = d_resp ? ((d_beat == 3'd0) ? resp_data0 : ((d_beat == 3'd1) ? resp_data1 : 64'd0)) : rdata[d_plane * 64 +: 64];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= launch | (d_valid & !absorbed);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      d_resp <= 1'b0;
+      d_plane <= 2'd0;
+      d_beat <= 3'd0;
+      d_src <= 3'd0;
+      d_eslot <= 1'b0;
+    end else if (launch) begin
+      d_resp <= cur_resp;
+      d_plane <= cur_plane;
+      d_beat <= cur_beat;
+      d_src <= cur_src;
+      d_eslot <= cur_eslot;
+    end
+  end
+
+  // output and skid registers
+  wire        o_from_s;
+  wire        o_from_d;
+  wire        s_from_d;
+
+  assign o_from_s = depart & s_valid;
+  assign o_from_d = d_valid & !s_valid & (depart | !o_valid);
+  assign s_from_d = d_valid & ((s_valid & depart) | (o_valid & !s_valid & !depart));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      o_valid <= 1'b0;
+      o_sop <= 1'b0;
+      s_valid <= 1'b0;
+    end else begin
+      o_valid <= o_from_s | o_from_d | (o_valid & !depart);
+      s_valid <= s_from_d | (s_valid & !depart);
+      if (o_from_s) begin
+        o_sop <= s_sop;
+      end else if (o_from_d) begin
+        o_sop <= d_sop;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      o_last <= 1'b0;
+      o_src <= 3'd0;
+      o_plane <= 2'd0;
+      o_eslot <= 1'b0;
+      s_sop <= 1'b0;
+      s_last <= 1'b0;
+      s_src <= 3'd0;
+      s_plane <= 2'd0;
+      s_eslot <= 1'b0;
+    end else begin
+      if (o_from_s) begin
+        o_last <= s_last;
+        o_src <= s_src;
+        o_plane <= s_plane;
+        o_eslot <= s_eslot;
+      end else if (o_from_d) begin
+        o_last <= d_last;
+        o_src <= d_src;
+        o_plane <= d_plane;
+        o_eslot <= d_eslot;
+      end
+      if (s_from_d) begin
+        s_sop <= d_sop;
+        s_last <= d_last;
+        s_src <= d_src;
+        s_plane <= d_plane;
+        s_eslot <= d_eslot;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (o_from_s) begin
+      o_data <= s_data;
+    end else if (o_from_d) begin
+      o_data <= d_data;
+    end
+    if (s_from_d) begin
+      s_data <= d_data;
+    end
+  end
+
+  // egress slot credit once the last beat has left
+  reg         ret_valid_q;
+  reg  [2:0]  ret_src_q;
+  reg  [1:0]  ret_plane_q;
+  reg         ret_eslot_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid_q <= 1'b0;
+    end else begin
+      ret_valid_q <= depart & o_last;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ret_src_q <= 3'd0;
+      ret_plane_q <= 2'd0;
+      ret_eslot_q <= 1'b0;
+    end else if (depart & o_last) begin
+      ret_src_q <= o_src;
+      ret_plane_q <= o_plane;
+      ret_eslot_q <= o_eslot;
+    end
+  end
+
+  assign out_valid = o_valid & rst_n;
+  assign out_sop = o_sop;
+  assign out_data = o_data;
+  assign resp_slot_full = resp_full;
+  assign ret_valid = ret_valid_q;
+  assign ret_src = ret_src_q;
+  assign ret_plane = ret_plane_q;
+  assign ret_eslot = ret_eslot_q;
+  assign cnt_cell_out = ret_valid_q;
+
+endmodule

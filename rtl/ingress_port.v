@@ -1,0 +1,355 @@
+module ingress_port #(
+  // verilator lint_off UNUSEDPARAM
+  parameter PORT = 0,
+  // verilator lint_on UNUSEDPARAM
+  parameter W    = 4
+) (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+
+  input         in_valid,
+  input         in_sop,
+  input  [63:0] in_data,
+  output        in_ready,
+
+  output [3:0]  bus_valid,
+  output        bus_sop,
+  output [63:0] bus_data,
+  output [4:0]  bus_tag,
+
+  input  [31:0] xp_return,
+  input  [63:0] eg_return,
+
+  input  [7:0]  port_enable,
+  input  [3:0]  plane_enable,
+  input  [15:0] hol_limit,
+
+  output        req_valid,
+  output [63:0] req_beat0,
+  output [63:0] req_beat1,
+  input         req_take,
+
+  output        cnt_discard,
+  output        cnt_runt,
+  output        cnt_extra,
+  output        cnt_cell_in,
+  output [3:0]  cnt_plane,
+
+  input         mbist_close,
+  output        port_idle,
+  output        credits_rest
+);
+
+  // framing state
+  reg         ready_q;
+  reg         in_cell;
+  reg  [2:0]  beat_count;
+  reg         fill_slot;
+
+  // buffer slot state
+  reg  [1:0]  busy;
+  reg  [1:0]  pending;
+  reg         head_slot;
+
+  // dispatcher
+  reg         disp_active;
+  reg         disp_slot;
+  reg  [2:0]  disp_beat;
+  reg  [3:0]  disp_plane;
+  reg  [3:0]  bus_valid_q;
+  reg         bus_sop_q;
+  reg  [63:0] bus_data_q;
+  reg  [4:0]  bus_tag_q;
+
+  // head timer
+  reg  [16:0] hol_timer;
+  reg         hol_expired;
+
+  reg         req_valid_q;
+  reg  [63:0] req_beat0_q;
+  reg  [63:0] req_beat1_q;
+
+  reg         cnt_discard_q;
+  reg         cnt_runt_q;
+  reg         cnt_extra_q;
+  reg         cnt_cell_in_q;
+  reg  [3:0]  cnt_plane_q;
+
+  wire [1023:0] rows;
+
+  // beat acceptance and buffer write
+  wire        accept;
+  wire        write_beat;
+  wire [3:0]  write_row;
+  wire [15:0] row_enable;
+  wire        complete;
+
+  assign accept = in_valid & ready_q;
+  assign write_beat = accept & (in_sop | in_cell);
+  assign write_row = in_sop ? {fill_slot, 3'd0} : {fill_slot, beat_count};
+  assign complete = accept & !in_sop & in_cell & (beat_count == 3'd7);
+
+  genvar k;
+  generate
+    for (k = 0; k < 16; k = k + 1) begin : gen_row
+      wire       row_clk;
+      reg [63:0] beat_q;
+      assign row_enable[k] = write_beat & (write_row == k);
+      clock_gate u_cg (
+        .clk         (clk),
+        .enable      (row_enable[k]),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+      always @(posedge row_clk) begin
+        beat_q <= in_data;
+      end
+      assign rows[k * 64 +: 64] = beat_q;
+    end
+  endgenerate
+
+  // head of buffer, its header fields kept in registers
+  reg  [2:0]  slot_dest0;
+  reg  [2:0]  slot_dest1;
+  reg         slot_config0;
+  reg         slot_config1;
+  reg  [7:0]  head_dest_hot;
+  reg         head_config;
+  reg         head_valid;
+
+  wire [63:0] head_beat0;
+  wire [63:0] head_beat1;
+
+  assign head_beat0 = rows[{head_slot, 3'd0} * 64 +: 64];
+  assign head_beat1 = rows[{head_slot, 3'd1} * 64 +: 64];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_dest0 <= 3'd0;
+      slot_config0 <= 1'b0;
+      slot_dest1 <= 3'd0;
+      slot_config1 <= 1'b0;
+    end else begin
+      if (accept & in_sop & !fill_slot) begin
+        slot_dest0 <= in_data[2:0];
+        slot_config0 <= (in_data[63:60] == 4'h1);
+      end
+      if (accept & in_sop & fill_slot) begin
+        slot_dest1 <= in_data[2:0];
+        slot_config1 <= (in_data[63:60] == 4'h1);
+      end
+    end
+  end
+
+  wire        eligible;
+  wire [3:0]  plane;
+  wire        eslot;
+  wire [3:0]  seq;
+  wire        move;
+  wire        port_off;
+  wire        commit;
+  wire        waiting;
+  wire        hol_discard;
+  wire        discard;
+  wire        advance;
+  wire        release_head;
+
+  assign move = head_valid & head_config & !req_valid_q;
+  assign port_off = head_valid & !head_config & !(|(port_enable & head_dest_hot));
+  assign commit = head_valid & !head_config & (|(port_enable & head_dest_hot)) & eligible & !disp_active & !mbist_close;
+  assign waiting = head_valid & !move & !port_off & !commit;
+  assign hol_discard = waiting & !mbist_close & hol_expired;
+  assign discard = port_off | hol_discard;
+  assign advance = move | commit | discard;
+  assign release_head = move | discard;
+
+  plane_select #(
+    .W (W)
+  ) u_select (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .dest_hot     (head_dest_hot),
+    .plane_enable (plane_enable),
+    .take         (commit),
+    .xp_return    (xp_return),
+    .eg_return    (eg_return),
+    .eligible     (eligible),
+    .plane        (plane),
+    .eslot        (eslot),
+    .seq          (seq),
+    .credits_rest (credits_rest)
+  );
+
+  // slot bookkeeping
+  wire [1:0]  fill_mask;
+  wire [1:0]  head_mask;
+  wire [1:0]  disp_mask;
+  wire        disp_last;
+  wire [1:0]  set_mask;
+  wire [1:0]  busy_kept;
+  wire        fill_slot_next;
+  wire        in_cell_next;
+  wire [1:0]  pending_next;
+  wire        head_slot_next;
+
+  assign fill_mask = fill_slot ? 2'b10 : 2'b01;
+  assign head_mask = head_slot ? 2'b10 : 2'b01;
+  assign disp_mask = disp_slot ? 2'b10 : 2'b01;
+  assign disp_last = disp_active & (disp_beat == 3'd7);
+  assign set_mask = complete ? fill_mask : 2'b00;
+  assign busy_kept = (busy | set_mask) & ~(disp_last ? disp_mask : 2'b00);
+  assign fill_slot_next = complete ? !fill_slot : fill_slot;
+  assign in_cell_next = (accept & in_sop) | (in_cell & !complete);
+  assign pending_next = (pending | set_mask) & ~(advance ? head_mask : 2'b00);
+  assign head_slot_next = advance ? !head_slot : head_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_cell <= 1'b0;
+      beat_count <= 3'd0;
+      fill_slot <= 1'b0;
+      busy <= 2'b00;
+      pending <= 2'b00;
+      head_slot <= 1'b0;
+      head_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      in_cell <= in_cell_next;
+      fill_slot <= fill_slot_next;
+      if (accept & in_sop) begin
+        beat_count <= 3'd1;
+      end else if (accept & in_cell) begin
+        beat_count <= beat_count + 3'd1;
+      end
+      busy <= busy_kept & ~(release_head ? head_mask : 2'b00);
+      pending <= pending_next;
+      head_slot <= head_slot_next;
+      head_valid <= pending_next[head_slot_next];
+      // a slot freed by a discard or a move opens the port one cycle later
+      ready_q <= !busy_kept[fill_slot_next] & (in_cell_next | !mbist_close);
+    end
+  end
+
+  // a header written in this cycle is picked up in the next, long before its cell completes
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_dest_hot <= 8'd1;
+      head_config <= 1'b0;
+    end else begin
+      head_dest_hot <= 8'd1 << (head_slot_next ? slot_dest1 : slot_dest0);
+      head_config <= head_slot_next ? slot_config1 : slot_config0;
+    end
+  end
+
+  // head timer
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hol_timer <= 17'd0;
+      hol_expired <= 1'b0;
+    end else if (advance | !head_valid) begin
+      hol_timer <= 17'd0;
+      hol_expired <= 1'b0;
+    end else if (waiting & !mbist_close) begin
+      hol_timer <= hol_timer + 17'd1;
+      hol_expired <= (hol_timer >= {1'b0, hol_limit});
+    end
+  end
+
+  // dispatch
+  wire [3:0]  read_row;
+  assign read_row = disp_active ? {disp_slot, disp_beat} : {head_slot, 3'd0};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      disp_active <= 1'b0;
+      disp_slot <= 1'b0;
+      disp_beat <= 3'd0;
+      disp_plane <= 4'd0;
+      bus_valid_q <= 4'd0;
+      bus_sop_q <= 1'b0;
+    end else if (commit) begin
+      disp_active <= 1'b1;
+      disp_slot <= head_slot;
+      disp_beat <= 3'd1;
+      disp_plane <= plane;
+      bus_valid_q <= plane;
+      bus_sop_q <= 1'b1;
+    end else if (disp_active) begin
+      disp_beat <= disp_beat + 3'd1;
+      if (disp_beat == 3'd7) begin
+        disp_active <= 1'b0;
+      end
+      bus_valid_q <= disp_plane;
+      bus_sop_q <= 1'b0;
+    end else begin
+      bus_valid_q <= 4'd0;
+      bus_sop_q <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (disp_active | head_valid) begin
+      bus_data_q <= rows[read_row * 64 +: 64];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bus_tag_q <= 5'd0;
+    end else if (commit) begin
+      bus_tag_q <= {seq, eslot};
+    end
+  end
+
+  // configuration request register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid_q <= 1'b0;
+    end else if (move) begin
+      req_valid_q <= 1'b1;
+    end else if (req_take) begin
+      req_valid_q <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (move) begin
+      req_beat0_q <= head_beat0;
+      req_beat1_q <= head_beat1;
+    end
+  end
+
+  // event pulses
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cnt_discard_q <= 1'b0;
+      cnt_runt_q <= 1'b0;
+      cnt_extra_q <= 1'b0;
+      cnt_cell_in_q <= 1'b0;
+      cnt_plane_q <= 4'd0;
+    end else begin
+      cnt_discard_q <= discard;
+      cnt_runt_q <= accept & in_sop & in_cell;
+      cnt_extra_q <= accept & !in_sop & !in_cell;
+      cnt_cell_in_q <= commit;
+      cnt_plane_q <= commit ? plane : 4'd0;
+    end
+  end
+
+  assign in_ready = ready_q & rst_n;
+  assign bus_valid = bus_valid_q;
+  assign bus_sop = bus_sop_q;
+  assign bus_data = bus_data_q;
+  assign bus_tag = bus_tag_q;
+  assign req_valid = req_valid_q;
+  assign req_beat0 = req_beat0_q;
+  assign req_beat1 = req_beat1_q;
+  assign cnt_discard = cnt_discard_q;
+  assign cnt_runt = cnt_runt_q;
+  assign cnt_extra = cnt_extra_q;
+  assign cnt_cell_in = cnt_cell_in_q;
+  assign cnt_plane = cnt_plane_q;
+  assign port_idle = mbist_close & !disp_active;
+
+endmodule

@@ -1,0 +1,24 @@
+module reset_sync (
+  input  clk,
+  input  rst_n,
+  input  test_mode,
+  output rst_sync_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // scan controls the core reset directly
+  assign rst_sync_n = test_mode ? rst_n : stage2;
+
+endmodule
