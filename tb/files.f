@@ -1,0 +1,1 @@
+tb/xbar_slice_tb.sv
