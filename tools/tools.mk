@@ -1,0 +1,228 @@
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+SYNTH_EXE ?= gatesyn
+EQCHECK_EXE ?= eqcheck
+PICTURE_EXE ?= openroad
+THREADS ?= 8
+
+TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(TOOLS)/..)
+BUILD := $(ROOT)/build
+STAGE := $(TOOLS)/stage.sh
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+
+PLANE_SDC ?= $(ROOT)/constraints/plane_flow.sdc
+SLICE_SDC ?= $(ROOT)/constraints/slice_flow.sdc
+SIGNOFF_SDC_DIR ?= /opt/signoff
+sdc_files = $(sort $(wildcard $(ROOT)/constraints/$(1)*.sdc))
+
+RTL_FILES = $(sort $(wildcard $(ROOT)/rtl/*.v))
+
+# slow libraries of the threshold flavours that the layout uses
+config_value = $(shell sed -n 's/^export $(2) *= *//p' $(ROOT)/flow/$(1)/config.mk)
+slow_libs = $(foreach vt,$(call config_value,$(1),ASAP7_USE_VT),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# synthesis
+# DFFHQx4 has no scan twin, and the flop swap wants every flop to have one.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+PLANE_LIBS = $(call slow_libs,plane) $(LIB_DIR)/fakeregfile_128x64.lib
+SLICE_LIBS = $(call slow_libs,slice) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# $(1) level, $(2) top, $(3) constraints, $(4) libraries, $(5) sources, $(6) black boxes
+define synthesize
+	@mkdir -p $(BUILD)/$(1)/synth
+	@SYNTH_LIBS="$(4)" SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BOXES="$(6)" \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(STAGE) $(BUILD)/$(1)/stamps/synth $(BUILD)/$(1)/synth/$(2).v \
+	  $(TOOLS)/synth.tcl $(call sdc_files,$(1)) $(4) $(5) -- \
+	  sh -c '$(SYNTH_EXE) $(TOOLS)/synth.tcl $(2) $(BUILD)/$(1)/synth $(3) $(5) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }'
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(BUILD)/$(1)/synth/synth.log || true
+endef
+
+.PHONY: synth-plane synth-slice
+synth-plane:
+	$(call synthesize,plane,xbar_plane,$(PLANE_SDC),$(PLANE_LIBS),$(RTL_FILES))
+
+synth-slice:
+	$(call synthesize,slice,xbar_slice,$(SLICE_SDC),$(SLICE_LIBS),$(RTL_FILES),xbar_plane)
+
+# layout
+# Each stage of the flow runs alone (its do- target) once the content of its inputs has changed.
+# The netlist comes from synthesis above, so make must not rebuild the flow's own.
+orfs_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1)/flow FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(2) \
+  -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
+
+# $(1) level, $(2) stage, $(3) what the stage starts from, $(4) scripts, $(5) settings, $(6) constraints,
+# $(7) steps that only copy its result
+define flow_stage
+	@$(STAGE) $(BUILD)/$(1)/stamps/$(2) $(call orfs_results,$(1))/$(2).odb \
+	  --config $(ROOT)/flow/$(1)/config.mk --vars "$(5)" \
+	  $(3) $(4) -- \
+	  sh -c '$(call orfs,$(1),$(6)) do-$(2) $(7) > $(BUILD)/$(1)/flow/$(2).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/flow/$(2).log; exit 1; }'
+endef
+
+SCRIPTS = $(FLOW_HOME)/scripts
+FLOW = $(ROOT)/flow
+PLACE_SETTINGS = MACRO_PLACE_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# $(1) level, $(2) top, $(3) constraints
+define place_to_global
+	@mkdir -p $(call orfs_results,$(1)) $(BUILD)/$(1)/stamps
+	@cmp -s $(BUILD)/$(1)/synth/$(2).v $(call orfs_results,$(1))/1_2_yosys.v \
+	  || cp $(BUILD)/$(1)/synth/$(2).v $(call orfs_results,$(1))/1_2_yosys.v
+	@echo "source $(3)" > $(call orfs_results,$(1))/1_2_yosys.sdc
+	$(call flow_stage,$(1),1_synth,$(BUILD)/$(1)/synth/$(2).v,$(call sdc_files,$(1)) $(SCRIPTS)/synth_odb.tcl,ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS,$(3))
+	$(call flow_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/stamps/1_synth,$(SCRIPTS)/floorplan.tcl $(FLOW)/dont_use.tcl $(FLOW)/$(1)/pins.tcl $(FLOW)/scan_swap.tcl,DIE_AREA CORE_AREA NOTCH INGRESS_STRIP PIN_LAYER PIN_SLOTS INGRESS_LAYER EGRESS_LAYER TEST_LAYER SCAN_EXCLUDE DONT_USE_CELLS,$(3))
+	$(call flow_stage,$(1),2_2_floorplan_macro,$(BUILD)/$(1)/stamps/2_1_floorplan,$(SCRIPTS)/macro_place.tcl $(FLOW)/$(1)/macros.tcl,BANK_CHANNEL PLANE_CHANNEL SPINE_HEIGHT MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y,$(3))
+	$(call flow_stage,$(1),2_3_floorplan_tapcell,$(BUILD)/$(1)/stamps/2_2_floorplan_macro,$(SCRIPTS)/tapcell.tcl $(FLOW)/tapcell.tcl,MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH,$(3))
+	$(call flow_stage,$(1),2_4_floorplan_pdn,$(BUILD)/$(1)/stamps/2_3_floorplan_tapcell,$(SCRIPTS)/pdn.tcl $(FLOW)/$(1)/grid.tcl $(wildcard $(FLOW)/$(1)/bumps.csv),TOP_SUPPLY_LAYER,$(3),do-2_floorplan do-2_floorplan.sdc)
+	$(call flow_stage,$(1),3_1_place_gp_skip_io,$(BUILD)/$(1)/stamps/2_4_floorplan_pdn,$(SCRIPTS)/global_place_skip_io.tcl,,$(3),do-3_2_place_iop)
+	$(call flow_stage,$(1),3_3_place_gp,$(BUILD)/$(1)/stamps/3_1_place_gp_skip_io,$(SCRIPTS)/global_place.tcl $(FLOW)/scan_stitch.tcl,$(PLACE_SETTINGS) SCAN_PORT_BITS SCAN_PIN_EDGE SCAN_NO_CHAIN_END SCAN_EN_BUFFER SCAN_EN_FANOUT,$(3))
+endef
+
+# $(1) level, $(2) top, $(3) constraints
+define place_level
+$(call place_to_global,$(1),$(2),$(3))
+	$(call flow_stage,$(1),3_4_place_resized,$(BUILD)/$(1)/stamps/3_3_place_gp,$(SCRIPTS)/resize.tcl,,$(3))
+	$(call flow_stage,$(1),3_5_place_dp,$(BUILD)/$(1)/stamps/3_4_place_resized,$(SCRIPTS)/detail_place.tcl,,$(3),do-3_place do-3_place.sdc)
+endef
+
+# placed database, DEF and netlist
+# openroad can't read laypnr's database, so the DEF carries the layout to the pictures.
+define write_views
+	@mkdir -p $(BUILD)/$(1)/place
+	@cp $(call orfs_results,$(1))/3_place.odb $(BUILD)/$(1)/place/$(2).odb
+	@cp $(call orfs_results,$(1))/3_place.sdc $(BUILD)/$(1)/place/$(2).sdc
+	@cd $(BUILD)/$(1)/place && PLACE_DB=$(2).odb PLACE_DEF=$(2).def PLACE_NETLIST=$(2).v \
+	  $(PNR_EXE) -exit -no_splash $(TOOLS)/write_views.tcl > write_views.log 2>&1 \
+	  || { tail -20 write_views.log; exit 1; }
+endef
+
+.PHONY: place-plane place-slice plane-views
+place-plane: synth-plane
+	$(call place_level,plane,xbar_plane,$(PLANE_SDC))
+	$(call write_views,plane,xbar_plane)
+
+# the placed plane as the slice sees it: abstract and slow timing view, without the driving cells
+plane-views: place-plane
+	@mkdir -p $(BUILD)/plane/views
+	@VIEW_LIBS="$(PLANE_LIBS)" VIEW_DB=$(BUILD)/plane/place/xbar_plane.odb VIEW_TOP=xbar_plane \
+	VIEW_SDC=$(ROOT)/constraints/plane.sdc VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	VIEW_DIR=$(BUILD)/plane/views \
+	$(STAGE) $(BUILD)/plane/stamps/views $(BUILD)/plane/views/xbar_plane.lef \
+	  $(BUILD)/plane/stamps/3_5_place_dp $(TOOLS)/block_views.tcl $(call sdc_files,plane) -- \
+	  sh -c '$(PNR_EXE) -exit -no_splash $(TOOLS)/block_views.tcl > $(BUILD)/plane/views/views.log 2>&1 \
+	    || { tail -20 $(BUILD)/plane/views/views.log; exit 1; }'
+
+place-slice: synth-slice plane-views
+	$(call place_level,slice,xbar_slice,$(SLICE_SDC))
+	$(call write_views,slice,xbar_slice)
+
+# static drop at the placed floorplan, default activity, memories and blocks at their counted power
+# $(1) level, $(2) top, $(3) libraries, $(4) macro power, $(5) bump list
+define ir_estimate
+	@mkdir -p $(BUILD)/$(1)/ir
+	@IR_LIBS="$(3)" IR_DB=$(BUILD)/$(1)/place/$(2).odb IR_SDC=$(ROOT)/constraints/$(1).sdc \
+	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_MACRO_POWER="$(4)" IR_BUMPS="$(5)" IR_VOLTAGE=0.63 \
+	IR_OUT=$(BUILD)/$(1)/ir $(PNR_EXE) -exit -no_splash -threads $(THREADS) $(ROOT)/flow/ir_estimate.tcl \
+	  > $(BUILD)/$(1)/ir/ir.log 2>&1 || { tail -20 $(BUILD)/$(1)/ir/ir.log; exit 1; }
+	@grep -E "Supply voltage|Worstcase voltage|Average voltage|Average IR drop|Worstcase IR drop|Percentage drop" \
+	  $(BUILD)/$(1)/ir/ir.log || true
+endef
+
+.PHONY: ir-plane ir-slice
+ir-plane: place-plane
+	$(call ir_estimate,plane,xbar_plane,$(PLANE_LIBS),$(call config_value,plane,IR_MACRO_POWER),)
+
+ir-slice: place-slice
+	$(call ir_estimate,slice,xbar_slice,$(SLICE_LIBS) $(BUILD)/plane/views/xbar_plane_slow.lib,$(call config_value,slice,IR_MACRO_POWER),$(ROOT)/flow/slice/bumps.csv)
+
+# global-route overflow of a placed level
+.PHONY: congestion-slice
+congestion-slice: place-slice
+	@mkdir -p $(BUILD)/slice/route
+	@ROUTE_DB=$(BUILD)/slice/place/xbar_slice.odb ROUTE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	ROUTE_OUT=$(BUILD)/slice/route MIN_ROUTING_LAYER=$(call config_value,slice,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call config_value,slice,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call config_value,slice,MIN_CLK_ROUTING_LAYER) \
+	$(PNR_EXE) -exit -no_splash -threads $(THREADS) $(ROOT)/flow/congestion.tcl > $(BUILD)/slice/route/route.log 2>&1 \
+	  || { tail -20 $(BUILD)/slice/route/route.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/slice/route/route.log
+
+# pictures of the placed levels
+PLANE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/fakeregfile_128x64.lef
+SLICE_LEFS = $(PLANE_LEFS) $(LEF_DIR)/fakeregfile_64x64.lef $(BUILD)/plane/views/xbar_plane.lef
+
+# $(1) level, $(2) top, $(3) LEF files
+define pictures
+	@mkdir -p $(BUILD)/$(1)/pictures
+	@PICTURE_LEFS="$(3)" PICTURE_DEF=$(BUILD)/$(1)/place/$(2).def PICTURE_DIR=$(BUILD)/$(1)/pictures \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_splash -exit $(ROOT)/flow/picture.tcl \
+	  > $(BUILD)/$(1)/pictures/pictures.log 2>&1 || { tail -20 $(BUILD)/$(1)/pictures/pictures.log; exit 1; }
+endef
+
+.PHONY: pictures-plane pictures-slice
+pictures-plane: place-plane
+	$(call pictures,plane,xbar_plane,$(PLANE_LEFS))
+
+pictures-slice: place-slice
+	$(call pictures,slice,xbar_slice,$(SLICE_LEFS))
+
+# bump list of the slice, from its outline
+.PHONY: bumps
+bumps:
+	tclsh $(ROOT)/flow/slice/bumps.tcl $(ROOT)/flow/slice/config.mk > $(ROOT)/flow/slice/bumps.csv
+
+# equivalence of the last netlist of the plane flow with the RTL
+# $(1) database, $(2) work folder
+define eqcheck_plane
+	@EQ_LIBS="$(PLANE_LIBS)" EQ_SCAN_OUT=scan_out EQ_SCAN_ENABLE=scan_en EQ_CLOCKS=clk \
+	PNR_EXE=$(PNR_EXE) SYNTH_EXE=$(SYNTH_EXE) EQCHECK_EXE=$(EQCHECK_EXE) EQ_THREADS=$(THREADS) \
+	bash $(TOOLS)/eqcheck.sh xbar_plane $(1) $(BUILD)/plane/synth/stages $(2) -- $(RTL_FILES)
+endef
+
+.PHONY: eqcheck-plane
+eqcheck-plane: place-plane
+	$(call eqcheck_plane,$(BUILD)/plane/place/xbar_plane.odb,$(BUILD)/plane/eqcheck)
+
+# floorplan and scan rules on a placed level
+# $(1) level, $(2) database, $(3) extra settings
+define check_floorplan
+	@CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_CONFIG=$(ROOT)/flow/$(1)/config.mk $(3) \
+	$(PNR_EXE) -exit -no_splash $(ROOT)/scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_$(notdir $(2)).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|SKIP)|failed$$' $(BUILD)/$(1)/check_$(notdir $(2)).log; exit $$status
+endef
+
+.PHONY: check-plane check-slice
+check-plane: place-plane
+	$(call check_floorplan,plane,$(BUILD)/plane/place/xbar_plane.odb)
+
+check-slice: place-slice
+	$(call check_floorplan,slice,$(BUILD)/slice/place/xbar_slice.odb)
+
+# continuous integration: the plane through global placement, its checks and its equivalence
+CI_DB = $(call orfs_results,plane)/3_3_place_gp.odb
+.PHONY: ci-flow
+ci-flow: synth-plane
+	$(call place_to_global,plane,xbar_plane,$(PLANE_SDC))
+	@mkdir -p $(BUILD)/plane/ci
+	@CI_LIBS="$(PLANE_LIBS)" CI_DB=$(CI_DB) CI_SDC=$(PLANE_SDC) \
+	$(PNR_EXE) -exit -no_splash $(ROOT)/flow/ci_checks.tcl > $(BUILD)/plane/ci/checks.log 2>&1; \
+	status=$$?; \
+	if grep -E 'STA-[0-9]+.*(not found|does nothing)|unconstrained endpoint|FAULT' $(BUILD)/plane/ci/checks.log; then \
+	  echo "ci-flow: constraint, macro or supply faults above"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/plane/ci/checks.log; exit 1; fi; \
+	grep -E '^(macros|faults):' $(BUILD)/plane/ci/checks.log
+	$(call check_floorplan,plane,$(CI_DB),CHECK_GLOBAL=1)
+	$(call eqcheck_plane,$(CI_DB),$(BUILD)/plane/ci/eqcheck)
