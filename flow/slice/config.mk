@@ -1,0 +1,66 @@
+export DESIGN_NAME = xbar_slice
+export DESIGN_NICKNAME = slice
+export PLATFORM = asap7
+
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..
+export LEVEL_DIR := $(FLOW_DIR)/slice
+export PLANE_VIEWS := $(FLOW_DIR)/../build/plane/views
+
+# libraries, the plane as its placed abstract
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PLANE_VIEWS)/xbar_plane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLANE_VIEWS)/xbar_plane_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design does, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# floorplan
+# The die is an L: the PCS notch takes the north-east corner, a third of the width and half the
+# height. Two planes with a 10.8 um channel and a 16.2 um strip set the width west of the notch.
+export DIE_AREA = 0 0 451.98 0 451.98 117.45 301.32 117.45 301.32 234.9 0 234.9
+export CORE_AREA = 1.08 1.08 450.9 1.08 450.9 116.37 300.24 116.37 300.24 233.82 1.08 233.82
+export NOTCH = 301.32 117.45 451.98 234.9
+export INGRESS_STRIP = 16.2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export INGRESS_LAYER = M4
+export EGRESS_LAYER = M5
+export TEST_LAYER = M5
+
+# scan, the top's own chains
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_EXCLUDE = u_tap.* u_reset_sync.*
+export SCAN_NO_CHAIN_END = *.stage1*
+export SCAN_PORT_BITS = 32 55
+export SCAN_PIN_EDGE = bottom
+export SCAN_MAX_CHAIN = 1000
+export SCAN_EN_BUFFER = BUFx8_ASAP7_75t_R
+export SCAN_EN_FANOUT = 16
+
+# macros
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PLANE_CHANNEL = 10.8
+export SPINE_HEIGHT = 76.68
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export ROW_MIN_WIDTH = 14
+
+# power grid
+export PDN_TCL = $(LEVEL_DIR)/grid.tcl
+export BUMPS = $(LEVEL_DIR)/bumps.csv
+# The IR estimate counts memories and planes at these powers in mW; a plane's is its own estimate.
+export IR_MACRO_POWER = fakeregfile_64x64 1.2 xbar_plane 36
+
+# placement
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export TOP_SUPPLY_LAYER = M9

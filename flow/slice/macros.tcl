@@ -1,0 +1,115 @@
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc place {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "%s %s at %.2f %.2f" [$inst getName] $orient \
+    [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+    [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# side of the instance that its signal pins lie on
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set distance [dict create \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -stride 2 -index 1 -real $distance] 0]
+}
+
+# orientation among those given that turns the pins to the side given
+proc face {inst side orients} {
+  foreach orient $orients {
+    $inst setOrient $orient
+    $inst setLocation 0 0
+    if {[pin_side $inst] eq $side} {
+      return $orient
+    }
+  }
+  error "no orientation of [$inst getName] faces $side"
+}
+
+set planes {}
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_plane([0-9]+)$} [$inst getName] -> plane]} {
+    lappend planes $inst
+  } elseif {[regexp {u_ebank_p([0-9]+)_o([0-9]+)} [$inst getName] -> plane output]} {
+    dict set banks $plane $output $inst
+  }
+}
+set planes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $planes]
+
+# planes 0 and 1 north of the spine and mirrored, 2 and 3 south of it, pins facing the spine
+set plane_width [[[lindex $planes 0] getMaster] getWidth]
+set plane_height [[[lindex $planes 0] getMaster] getHeight]
+set channel [microns $::env(PLANE_CHANNEL)]
+set spine [microns $::env(SPINE_HEIGHT)]
+set x0 [$core xMin]
+set y0 [$core yMin]
+foreach inst $planes {
+  regexp {([0-9]+)$} [$inst getName] -> plane
+  set column [expr {$plane % 2}]
+  set x [expr {$x0 + $column * ($plane_width + $channel)}]
+  if {$plane < 2} {
+    set orient [face $inst south {MX R180}]
+    set y [expr {$y0 + $plane_height + $spine}]
+  } else {
+    set orient [face $inst north {R0 MY}]
+    set y $y0
+  }
+  place $inst $x $y $orient
+  set plane_box($plane) [list $x $y]
+}
+
+# egress banks of a plane in the spine beside its outputs, in pairs back to back under the
+# boundary between two output lanes, each bank's pins facing its own lane
+set halo [microns $::env(MACRO_ROWS_HALO_Y)]
+set lane_width [expr {$plane_width / 8.0}]
+foreach plane [dict keys $banks] {
+  lassign $plane_box($plane) plane_x plane_y
+  foreach output [dict keys [dict get $banks $plane]] {
+    set inst [dict get $banks $plane $output]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set pair_center [expr {round($plane_x + (2 * ($output / 2) + 1) * $lane_width)}]
+    if {$output % 2 == 0} {
+      set orient [face $inst west {R0 MY}]
+      set x [expr {$pair_center - $width}]
+    } else {
+      set orient [face $inst east {R0 MY}]
+      set x $pair_center
+    }
+    if {$plane < 2} {
+      set y [expr {$plane_y - $halo - $height}]
+    } else {
+      set y [expr {$plane_y + $plane_height + $halo}]
+    }
+    place $inst $x $y $orient
+  }
+}
+
