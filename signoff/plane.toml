@@ -22,6 +22,11 @@ sdc = ["constraints/plane_drivers.sdc", "constraints/plane.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# the egress banks stand in the rest of the slice, which the plane's bench runs around it
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # port budgets: 45% of the period inside the plane, 55% for the top
 [[timing.port]]
 name = ["xin_*", "rst_n", "mbist_run", "scan_in*"]
