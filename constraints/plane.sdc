@@ -73,15 +73,15 @@ set plane_outputs [get_ports {xout_* xcredit_* mbist_done mbist_fail* scan_out*}
 set_output_delay {*}$outside -max $port_budget $plane_outputs
 set_output_delay {*}$outside -min 0 $plane_outputs
 
-# the flow leaves scan enable and test mode free, so that shift paths get hold repair
+# the flow leaves scan enable free, so that shift paths get hold repair
 if {$::sdc_mode eq "flow"} {
-  set_input_delay {*}$outside -max $port_budget [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -max $port_budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-  # scan enable, test mode and the scan ports change only with the 10 ns shift clock,
-  # which sign-off times in its shift mode; the one-clock flow takes their setup over
-  # ten 941 ps cycles so that the enable tree is sized for shift and not for 941 ps
-  set shift_inputs [get_ports {scan_en test_mode scan_in*}]
+  # scan enable and the scan ports change only with the 10 ns shift clock, which
+  # sign-off times in its shift mode; the one-clock flow takes their setup over ten
+  # 941 ps cycles so that the enable tree is sized for shift and not for 941 ps
+  set shift_inputs [get_ports {scan_en scan_in*}]
   set_multicycle_path -setup 10 -from $shift_inputs
   set_multicycle_path -hold 9 -from $shift_inputs
   set_multicycle_path -setup 10 -to [get_ports scan_out*]
