@@ -3,7 +3,8 @@ PNR_EXE ?= /usr/local/bin/laypnr
 SYNTH_EXE ?= gatesyn
 EQCHECK_EXE ?= eqcheck
 PICTURE_EXE ?= openroad
-THREADS ?= 8
+# Placement and routing depend on the thread count, so it is fixed for every run.
+THREADS := 8
 
 TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(TOOLS)/..)
@@ -82,7 +83,7 @@ define place_to_global
 	  || cp $(BUILD)/$(1)/synth/$(2).v $(call orfs_results,$(1))/1_2_yosys.v
 	@echo "source $(3)" > $(call orfs_results,$(1))/1_2_yosys.sdc
 	$(call flow_stage,$(1),1_synth,$(BUILD)/$(1)/synth/$(2).v,$(call sdc_files,$(1)) $(SCRIPTS)/synth_odb.tcl,ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS,$(3))
-	$(call flow_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/stamps/1_synth,$(SCRIPTS)/floorplan.tcl $(FLOW)/dont_use.tcl $(FLOW)/$(1)/pins.tcl $(FLOW)/scan_swap.tcl,DIE_AREA CORE_AREA NOTCH INGRESS_STRIP PIN_LAYER PIN_SLOTS INGRESS_LAYER EGRESS_LAYER TEST_LAYER SCAN_EXCLUDE DONT_USE_CELLS,$(3))
+	$(call flow_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/stamps/1_synth,$(SCRIPTS)/floorplan.tcl $(FLOW)/dont_use.tcl $(FLOW)/$(1)/pins.tcl $(FLOW)/scan_swap.tcl $(wildcard $(FLOW)/$(1)/post_floorplan.tcl) $(if $(wildcard $(FLOW)/$(1)/post_floorplan.tcl),$(FLOW)/share_ties.tcl),DIE_AREA CORE_AREA NOTCH INGRESS_STRIP PIN_LAYER PIN_SLOTS INGRESS_LAYER EGRESS_LAYER TEST_LAYER SCAN_EXCLUDE DONT_USE_CELLS POST_FLOORPLAN_TCL,$(3))
 	$(call flow_stage,$(1),2_2_floorplan_macro,$(BUILD)/$(1)/stamps/2_1_floorplan,$(SCRIPTS)/macro_place.tcl $(FLOW)/$(1)/macros.tcl,BANK_CHANNEL PLANE_CHANNEL SPINE_HEIGHT MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y,$(3))
 	$(call flow_stage,$(1),2_3_floorplan_tapcell,$(BUILD)/$(1)/stamps/2_2_floorplan_macro,$(SCRIPTS)/tapcell.tcl $(FLOW)/tapcell.tcl,MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH,$(3))
 	$(call flow_stage,$(1),2_4_floorplan_pdn,$(BUILD)/$(1)/stamps/2_3_floorplan_tapcell,$(SCRIPTS)/pdn.tcl $(FLOW)/$(1)/grid.tcl $(wildcard $(FLOW)/$(1)/bumps.csv),TOP_SUPPLY_LAYER,$(3),do-2_floorplan do-2_floorplan.sdc)
@@ -152,7 +153,7 @@ ir-slice: place-slice
 congestion-slice: place-slice
 	@mkdir -p $(BUILD)/slice/route
 	@ROUTE_DB=$(BUILD)/slice/place/xbar_slice.odb ROUTE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	ROUTE_OUT=$(BUILD)/slice/route MIN_ROUTING_LAYER=$(call config_value,slice,MIN_ROUTING_LAYER) \
+	ROUTE_OUT=$(BUILD)/slice/route GLOBAL_ROUTE_TCL=$(ROOT)/flow/slice/global_route.tcl MIN_ROUTING_LAYER=$(call config_value,slice,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config_value,slice,MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call config_value,slice,MIN_CLK_ROUTING_LAYER) \
 	$(PNR_EXE) -exit -no_splash -threads $(THREADS) $(ROOT)/flow/congestion.tcl > $(BUILD)/slice/route/route.log 2>&1 \
@@ -211,8 +212,10 @@ check-plane: place-plane
 check-slice: place-slice
 	$(call check_floorplan,slice,$(BUILD)/slice/place/xbar_slice.odb)
 
-# continuous integration: the plane through global placement, its checks and its equivalence
+# continuous integration: the plane through global placement, its checks and its equivalence, and
+# the DEF of that placement for the early sign-off
 CI_DB = $(call orfs_results,plane)/3_3_place_gp.odb
+CI_DEF = $(BUILD)/plane/ci/xbar_plane.def
 .PHONY: ci-flow
 ci-flow: synth-plane
 	$(call place_to_global,plane,xbar_plane,$(PLANE_SDC))
@@ -226,3 +229,7 @@ ci-flow: synth-plane
 	grep -E '^(macros|faults):' $(BUILD)/plane/ci/checks.log
 	$(call check_floorplan,plane,$(CI_DB),CHECK_GLOBAL=1)
 	$(call eqcheck_plane,$(CI_DB),$(BUILD)/plane/ci/eqcheck)
+	@cd $(BUILD)/plane/ci && PLACE_DB=$(CI_DB) PLACE_DEF=$(CI_DEF) PLACE_NETLIST=xbar_plane.v \
+	  $(PNR_EXE) -exit -no_splash $(TOOLS)/write_views.tcl > write_views.log 2>&1 \
+	  || { tail -20 write_views.log; exit 1; }
+	@test -s $(CI_DEF) && echo "ci-flow: wrote $(CI_DEF)"
