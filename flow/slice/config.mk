@@ -20,11 +20,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # floorplan
 # The die is an L: the PCS notch takes the north-east corner, a third of the width and half the
-# height. Two planes with a 10.8 um channel and a 16.2 um strip set the width west of the notch.
-export DIE_AREA = 0 0 451.98 0 451.98 117.45 301.32 117.45 301.32 234.9 0 234.9
-export CORE_AREA = 1.08 1.08 450.9 1.08 450.9 116.37 300.24 116.37 300.24 233.82 1.08 233.82
-export NOTCH = 301.32 117.45 451.98 234.9
-export INGRESS_STRIP = 16.2
+# height. Two planes with a 10.8 um channel and the ingress strip set the width west of the notch,
+# and the planes with the spine the height. The notch's edges lie on multiples of 5.13 um, where
+# the router's 0.57 um cells meet the rows and sites, so that no routing cell along them is cut.
+export DIE_AREA = 0 0 454.005 0 454.005 123.12 302.67 123.12 302.67 246.24 0 246.24
+export CORE_AREA = 1.08 1.08 452.925 1.08 452.925 122.04 301.59 122.04 301.59 245.16 1.08 245.16
+export NOTCH = 302.67 123.12 454.005 246.24
+export INGRESS_STRIP = 17.55
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export INGRESS_LAYER = M4
@@ -32,7 +34,7 @@ export EGRESS_LAYER = M5
 export TEST_LAYER = M5
 
 # scan, the top's own chains
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_EXCLUDE = u_tap.* u_reset_sync.*
 export SCAN_NO_CHAIN_END = *.stage1*
@@ -45,7 +47,7 @@ export SCAN_EN_FANOUT = 16
 # macros
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PLANE_CHANNEL = 10.8
-export SPINE_HEIGHT = 76.68
+export SPINE_HEIGHT = 88.02
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -64,3 +66,4 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export TOP_SUPPLY_LAYER = M9
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

@@ -86,8 +86,11 @@ foreach inst $planes {
   set plane_box($plane) [list $x $y]
 }
 
-# egress banks of a plane in the spine beside its outputs, in pairs back to back under the
-# boundary between two output lanes, each bank's pins facing its own lane
+# egress banks of a plane in the spine, each under its own output lane with its pins facing into
+# the lane, in pairs back to back under lane boundaries
+# The northern row pairs under boundaries 1, 3, 5 and 7, the southern row under 2, 4 and 6 with
+# a single bank at each end, so that no column of the spine crosses two banks and every east-west
+# route has at least the spine less one bank row.
 set halo [microns $::env(MACRO_ROWS_HALO_Y)]
 set lane_width [expr {$plane_width / 8.0}]
 foreach plane [dict keys $banks] {
@@ -96,13 +99,18 @@ foreach plane [dict keys $banks] {
     set inst [dict get $banks $plane $output]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set pair_center [expr {round($plane_x + (2 * ($output / 2) + 1) * $lane_width)}]
-    if {$output % 2 == 0} {
+    if {$plane < 2} {
+      set boundary [expr {2 * ($output / 2) + 1}]
+    } else {
+      set boundary [expr {2 * (($output + 1) / 2)}]
+    }
+    set center [expr {round($plane_x + $boundary * $lane_width)}]
+    if {$output < $boundary} {
       set orient [face $inst west {R0 MY}]
-      set x [expr {$pair_center - $width}]
+      set x [expr {$center - $width}]
     } else {
       set orient [face $inst east {R0 MY}]
-      set x $pair_center
+      set x $center
     }
     if {$plane < 2} {
       set y [expr {$plane_y - $halo - $height}]
@@ -112,4 +120,3 @@ foreach plane [dict keys $banks] {
     place $inst $x $y $orient
   }
 }
-

@@ -44,15 +44,18 @@ proc tracks {layer_name} {
   return $result
 }
 
-# places names on every second track from start along the edge at edge_x or edge_y
+# places names along the edge at edge_x or edge_y from start, on every second track or spread
+# over span microns where that gives more
 # The notch's edges lie inside the outline's box, so each pin is drawn just inside the die rather
 # than moved to the nearest edge of that box.
-proc place_run {names layer_name start edge_x edge_y {inward 1}} {
+proc place_run {names layer_name start edge_x edge_y {inward 1} {span 0}} {
   set all [tracks $layer_name]
   set index 0
   while {$index < [llength $all] && [lindex $all $index] < $start} {
     incr index
   }
+  set pitch [expr {[lindex $all 1] - [lindex $all 0]}]
+  set step [expr {max(2, int($span / ([llength $names] * $pitch)))}]
   set length 0.2
   set width [expr {[[[[ord::get_db_block] getTech] findLayer $layer_name] getWidth] \
     / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -65,7 +68,7 @@ proc place_run {names layer_name start edge_x edge_y {inward 1}} {
       set y [expr {$edge_y - $inward * $length / 2}]
       place_pin -pin_name $name -layer $layer_name -location [list $position $y] -pin_size [list $width $length]
     }
-    incr index 2
+    incr index $step
   }
 }
 
@@ -78,7 +81,7 @@ set lanes [lane_count in]
 set span [expr {($notch_y1 - $notch_y - 4.0) / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   place_run [lane_ports in $lane] $::env(INGRESS_LAYER) \
-    [expr {$notch_y + 3.0 + $lane * $span}] $notch_x ""
+    [expr {$notch_y + 3.0 + $lane * $span}] $notch_x "" 1 [expr {$span - 1.0}]
 }
 
 # egress on the south-facing edge of the notch, lane 0 nearest the inner corner
@@ -86,7 +89,7 @@ set lanes [lane_count out]
 set span [expr {($notch_x1 - $notch_x - 4.0) / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   place_run [lane_ports out $lane] $::env(EGRESS_LAYER) \
-    [expr {$notch_x + 3.0 + $lane * $span}] "" $notch_y
+    [expr {$notch_x + 3.0 + $lane * $span}] "" $notch_y 1 [expr {$span - 1.0}]
 }
 
 # test pins on the south edge below the hub, the rest of the ports
