@@ -36,6 +36,7 @@
       "rtl/tap_controller.v",
       "rtl/mbist_sequencer.v",
       "rtl/transport_stage.v",
+      "rtl/credit_stage.v",
       "rtl/xbar_slice.v",
       "tb/xbar_slice_tb.sv"
     ],

@@ -19,6 +19,7 @@
     "rtl/tap_controller.v",
     "rtl/mbist_sequencer.v",
     "rtl/transport_stage.v",
+    "rtl/credit_stage.v",
     "rtl/xbar_slice.v"
   ],
   "inc": [],

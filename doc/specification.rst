@@ -241,19 +241,21 @@ stage                                                cycles
 ===================================================  =========
 beats 1 to 7 received at 50 bits per cycle           9
 commit, buffer read into the dispatch register       1
+transport register in the spine                      1
 transport to the plane input register                1 to 2
 first write into the banks                           1
 wait for the output's rotation                       1 to 8
 bank read, read rotator, plane output register       2
 egress bank input register and write                 1
-reorder decision, bank read, output register         3
+reorder decision, bank read, read register, output   4
 beats 1 to 7 sent                                    7
-total                                                26 to 34
+total                                                28 to 36
 ===================================================  =========
 
-Beats 1 to 7 are 448 bits, which take 9 cycles at the lane rate. The 8 cycles
-left below the limit are kept for transport registers that placement may call
-for. The testbench run ``test=latency`` reports the figure ``latency_cycles``.
+Beats 1 to 7 are 448 bits, which take 9 cycles at the lane rate. The 6 cycles
+left below the limit are kept for further transport registers that placement
+may call for. The testbench run ``test=latency`` reports the figure
+``latency_cycles``.
 
 Throughput
 ----------
@@ -324,45 +326,58 @@ Floorplan
 ---------
 
 The slice is an L of W x H with the PCS notch (W/3 x H/2) cut from its
-north-east corner. The planned regions are given in micrometres from the
-south-west corner.
+north-east corner. The outline was recomputed from the first synthesis and
+placement at 454.005 x 246.24 um, with a notch of 151.335 x 123.12 um. Its
+regions are given in micrometres from the south-west corner, with the core 1.08
+um inside the die.
 
-=========  ==========  ==========  =============================================
-region     x           y           contents
-=========  ==========  ==========  =============================================
-plane 0    0 to 130    156 to 242  ``u_plane0``, mirrored (MX)
-plane 1    142 to 272  156 to 242  ``u_plane1``, mirrored (MX)
-spine      0 to 272    86 to 156   egress banks in two rows, buses between hub
-                                   and planes
-plane 2    0 to 130    0 to 86     ``u_plane2``, R0
-plane 3    142 to 272  0 to 86     ``u_plane3``, R0
-strip      272 to 288  121 to 242  ingress buses from the pins to the hub
-hub        272 to 432  0 to 121    ingress and egress ports, configuration,
-                                   TAP, MBIST sequencer
-notch      288 to 432  121 to 242  PCS, outside the slice
-=========  ==========  ==========  =============================================
+=========  ================  ================  ==================================
+region     x                 y                 contents
+=========  ================  ================  ==================================
+plane 0    1.08 to 137.70    167.13 to 245.16  ``u_plane0``, mirrored (MX)
+plane 1    148.50 to 285.12  167.13 to 245.16  ``u_plane1``, mirrored (MX)
+spine      0 to 285.12       79.11 to 167.13   egress banks in two rows, buses
+                                               between hub and planes
+plane 2    1.08 to 137.70    1.08 to 79.11     ``u_plane2``, R0
+plane 3    148.50 to 285.12  1.08 to 79.11     ``u_plane3``, R0
+strip      285.12 to 302.67  123.12 to 246.24  ingress buses from the pins to
+                                               the hub
+hub        285.12 to 454.01  0 to 123.12       ingress and egress ports,
+                                               configuration, TAP, MBIST
+                                               sequencer
+notch      302.67 to 454.01  123.12 to 246.24  PCS, outside the slice
+=========  ================  ================  ==================================
 
 ::
 
-   242 +----------+----+----------+--+
+   246 +----------+----+----------+--+
        | plane 0  | ch | plane 1  |  |
        |   (MX)   |    |   (MX)   |  |<- in<i>       notch (PCS)
-   156 +----------+----+----------+  |
+   167 +----------+----+----------+  |
        | spine, banks of planes   |  |
        | 0 and 1 above 2 and 3    |  |
-   121 |                          +--+-------------------------+
+   123 |                          +--+-------------------------+
        |                          |          ^ out<j>          |
-    86 +----------+----+----------+                            |
+    79 +----------+----+----------+                            |
        | plane 2  | ch | plane 3  |   hub                      |
        |   (R0)   |    |   (R0)   |                            |
      0 +----------+----+----------+----------------------------+
-       0         130  142        272 288    test pins        432
+       0         138  148        285 303    test pins        454
+
+The spine is 88.02 um tall, 18 um more than planned, because the east-west
+routes of the first placement did not fit between two full rows of banks. The
+notch's edges lie on multiples of 5.13 um, where the global router's 0.57 um
+cells meet the rows and the sites, so that no routing cell along a pin edge is
+cut by the notch.
 
 No plane sits under the notch. The top's logic stands in the hub, which faces
 both notch edges, and in the spine. The four planes face the spine with their
 pin edge, the upper two mirrored. Each plane's eight egress banks form a row in
-the spine beside that plane's outputs, which keeps the 32 plane-to-egress buses
-a few micrometres long. The spine carries the eight ingress broadcast buses west
+the spine beside that plane's outputs, each bank under its own output lane,
+which keeps the 32 plane-to-egress buses a few micrometres long. The banks stand
+back to back in pairs, under lane boundaries 1, 3, 5 and 7 in the northern row
+and 2, 4 and 6 in the southern row, with a single bank at each end. No column of
+the spine then crosses two banks. The spine carries the eight ingress broadcast buses west
 from the hub and the egress read buses back east, about 1,130 wires, on M6 over
 the bank rows and on M2, M4 and M6 between them. Plain channels between planes
 are 12 um at most.

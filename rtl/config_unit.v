@@ -34,7 +34,8 @@ module config_unit (
 
   localparam [31:0] ID_VALUE = 32'h43425801;
 
-  // request selection
+  // request selection, then the request taken in the next cycle
+  reg  [7:0]  take_q;
   reg         pick_valid;
   reg  [2:0]  pick_port;
   reg  [59:0] pick_beat0;
@@ -49,32 +50,49 @@ module config_unit (
   wire [7:0]  candidates;
   wire [7:0]  take;
   wire [2:0]  take_index;
-  wire [59:0] take_beat0;
-  wire [63:0] take_beat1;
+  wire [2:0]  taken_index;
+  wire [59:0] taken_beat0;
+  wire [63:0] taken_beat1;
 
-  // a response still in the pipe counts as a full slot
-  assign in_service = (pick_valid ? (8'd1 << pick_port) : 8'd0) | resp_valid_q;
-  assign candidates = req_valid & ~resp_slot_full & ~in_service;
+  // The slot flags come from the egress ports across the hub and are registered
+  // on arrival. A response still in the pipe, or sent in the last cycle and
+  // not yet seen in those registers, counts as a full slot. resp_valid_q drives
+  // the response registers of the egress ports, so a copy of it is kept here.
+  reg  [7:0]  slot_full_q;
+  reg  [7:0]  resp_copy_q;
+  reg  [7:0]  resp_sent_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_full_q <= 8'd0;
+      resp_copy_q <= 8'd0;
+      resp_sent_q <= 8'd0;
+    end else begin
+      slot_full_q <= resp_slot_full;
+      resp_copy_q <= pick_valid ? (8'd1 << pick_port) : 8'd0;
+      resp_sent_q <= resp_copy_q;
+    end
+  end
+
+  assign in_service = take_q | (pick_valid ? (8'd1 << pick_port) : 8'd0) | resp_copy_q | resp_sent_q;
+  assign candidates = req_valid & ~slot_full_q & ~in_service;
   assign take = rotate_pick(candidates, last_port);
   assign take_index = encode8(take);
-  assign take_beat0 = req_beat0[take_index * 64 +: 60];
-  assign take_beat1 = req_beat1[take_index * 64 +: 64];
+  assign taken_index = encode8(take_q);
+  assign taken_beat0 = req_beat0[taken_index * 64 +: 60];
+  assign taken_beat1 = req_beat1[taken_index * 64 +: 64];
 
+  // first requester after the one served last
   function [7:0] rotate_pick;
     input [7:0] request;
     input [2:0] last;
-    reg   [2:0] index;
-    reg         found;
-    integer     k;
+    reg   [7:0] later;
     begin
-      rotate_pick = 8'd0;
-      found = 1'b0;
-      for (k = 1; k <= 8; k = k + 1) begin
-        index = last + k[2:0];
-        if (!found && request[index]) begin
-          rotate_pick[index] = 1'b1;
-          found = 1'b1;
-        end
+      later = request & ~((8'd2 << last) - 8'd1);
+      if (|later) begin
+        rotate_pick = later & (~later + 8'd1);
+      end else begin
+        rotate_pick = request & (~request + 8'd1);
       end
     end
   endfunction
@@ -92,42 +110,57 @@ module config_unit (
     end
   endfunction
 
+  // The request register is released one cycle after the choice, so that the
+  // choice and the wide beat mux each have a cycle. The port still holds the
+  // request while it is copied.
   always @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick_port <= 3'd0;
+      take_q <= 8'd0;
       last_port <= 3'd7;
     end else begin
-      pick_valid <= |take;
+      take_q <= take;
       if (|take) begin
-        pick_port <= take_index;
         last_port <= take_index;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (|take) begin
-      pick_beat0 <= take_beat0;
-      pick_beat1 <= take_beat1;
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_port <= 3'd0;
+    end else begin
+      pick_valid <= |take_q;
+      if (|take_q) begin
+        pick_port <= taken_index;
+      end
+    end
+  end
+
+  // register index decoded as it is copied: group one-hot (groups 0 to 6) and member one-hot
+  reg  [6:0]  pick_group;
+  reg  [7:0]  pick_member;
+
+  always @(posedge clk) begin
+    if (|take_q) begin
+      pick_beat0 <= taken_beat0;
+      pick_beat1 <= taken_beat1;
+      pick_group <= (taken_beat1[39:35] <= 5'd6) ? (7'd1 << taken_beat1[37:35]) : 7'd0;
+      pick_member <= 8'd1 << taken_beat1[34:32];
     end
   end
 
   // request decode
   wire        is_write;
-  wire [7:0]  index;
   wire [31:0] write_data;
-  wire [4:0]  group;
   wire [2:0]  member;
   wire        mapped;
   wire        do_write;
 
   assign is_write = pick_beat1[63];
-  assign index = pick_beat1[39:32];
   assign write_data = pick_beat1[31:0];
-  assign group = index[7:3];
-  assign member = index[2:0];
-  assign mapped = (group == 5'd0) | ((group == 5'd1) & !member[2]) | ((group >= 5'd2) & (group <= 5'd6));
+  assign member = pick_beat1[34:32];
+  assign mapped = pick_group[0] | (pick_group[1] & !member[2]) | (|pick_group[6:2]);
   assign do_write = pick_valid & is_write;
 
   // writable registers
@@ -142,7 +175,7 @@ module config_unit (
       port_enable_q <= 8'hFF;
       plane_enable_q <= 4'hF;
       hol_limit_q <= 16'd1024;
-    end else if (do_write & (group == 5'd0)) begin
+    end else if (do_write & pick_group[0]) begin
       case (member)
         3'd1: scratch <= write_data;
         3'd2: port_enable_q <= write_data[7:0];
@@ -178,7 +211,7 @@ module config_unit (
       ) u_plane_cells (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (do_write & (index == 8'h08 + p)),
+        .clear (do_write & pick_group[1] & pick_member[p]),
         .step  (plane_events[p * 4 +: 4]),
         .count (plane_count[p * 16 +: 16])
       );
@@ -189,7 +222,7 @@ module config_unit (
       ) u_discard (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (do_write & (index == 8'h10 + i)),
+        .clear (do_write & pick_group[2] & pick_member[i]),
         .step  (cnt_discard[i]),
         .count (discard_count[i * 16 +: 16])
       );
@@ -198,7 +231,7 @@ module config_unit (
       ) u_runt (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (do_write & (index == 8'h18 + i)),
+        .clear (do_write & pick_group[3] & pick_member[i]),
         .step  (cnt_runt[i]),
         .count (runt_count[i * 16 +: 16])
       );
@@ -207,7 +240,7 @@ module config_unit (
       ) u_extra (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (do_write & (index == 8'h20 + i)),
+        .clear (do_write & pick_group[4] & pick_member[i]),
         .step  (cnt_extra[i]),
         .count (extra_count[i * 16 +: 16])
       );
@@ -216,7 +249,7 @@ module config_unit (
       ) u_cells_in (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (do_write & (index == 8'h28 + i)),
+        .clear (do_write & pick_group[5] & pick_member[i]),
         .step  (cnt_cell_in[i]),
         .count (cells_in_count[i * 16 +: 16])
       );
@@ -225,53 +258,55 @@ module config_unit (
       ) u_cells_out (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (do_write & (index == 8'h30 + i)),
+        .clear (do_write & pick_group[6] & pick_member[i]),
         .step  (cnt_cell_out[i]),
         .count (cells_out_count[i * 16 +: 16])
       );
     end
   endgenerate
 
-  // read value before this cycle's write
-  reg  [31:0] read_value;
+  // read value before this cycle's write, member m of group g at [(8g+m)*32 +: 32]
+  wire [1791:0] values;
+  reg  [31:0]   read_value;
+  integer       slot;
+
+  assign values[255:0] = {st_fail_egress, st_fail_plane, {27'd0, st_aborted, st_timeout, st_fail, st_done, st_running},
+                          {16'd0, hol_limit_q}, {28'd0, plane_enable_q}, {24'd0, port_enable_q}, scratch, ID_VALUE};
+  assign values[511:256] = {128'd0, 16'd0, plane_count[63:48], 16'd0, plane_count[47:32], 16'd0, plane_count[31:16],
+                            16'd0, plane_count[15:0]};
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : gen_values
+      assign values[(16 + i) * 32 +: 32] = {16'd0, discard_count[i * 16 +: 16]};
+      assign values[(24 + i) * 32 +: 32] = {16'd0, runt_count[i * 16 +: 16]};
+      assign values[(32 + i) * 32 +: 32] = {16'd0, extra_count[i * 16 +: 16]};
+      assign values[(40 + i) * 32 +: 32] = {16'd0, cells_in_count[i * 16 +: 16]};
+      assign values[(48 + i) * 32 +: 32] = {16'd0, cells_out_count[i * 16 +: 16]};
+    end
+  endgenerate
 
   always @(*) begin
-    case (group)
-      5'd0: begin
-        case (member)
-          3'd0: read_value = ID_VALUE;
-          3'd1: read_value = scratch;
-          3'd2: read_value = {24'd0, port_enable_q};
-          3'd3: read_value = {28'd0, plane_enable_q};
-          3'd4: read_value = {16'd0, hol_limit_q};
-          3'd5: read_value = {27'd0, st_aborted, st_timeout, st_fail, st_done, st_running};
-          3'd6: read_value = st_fail_plane;
-          default: read_value = st_fail_egress;
-        endcase
+    read_value = 32'd0;
+    for (slot = 0; slot < 56; slot = slot + 1) begin
+      if (pick_group[slot / 8] & pick_member[slot % 8]) begin
+        read_value = read_value | values[slot * 32 +: 32];
       end
-      5'd1: read_value = member[2] ? 32'd0 : {16'd0, plane_count[member[1:0] * 16 +: 16]};
-      5'd2: read_value = {16'd0, discard_count[member * 16 +: 16]};
-      5'd3: read_value = {16'd0, runt_count[member * 16 +: 16]};
-      5'd4: read_value = {16'd0, extra_count[member * 16 +: 16]};
-      5'd5: read_value = {16'd0, cells_in_count[member * 16 +: 16]};
-      5'd6: read_value = {16'd0, cells_out_count[member * 16 +: 16]};
-      default: read_value = 32'd0;
-    endcase
+    end
   end
 
   // value after the write
   reg  [31:0] result;
 
   always @(*) begin
-    if (is_write & (group == 5'd0) & (member == 3'd1)) begin
+    if (is_write & pick_group[0] & pick_member[1]) begin
       result = write_data;
-    end else if (is_write & (group == 5'd0) & (member == 3'd2)) begin
+    end else if (is_write & pick_group[0] & pick_member[2]) begin
       result = {24'd0, write_data[7:0]};
-    end else if (is_write & (group == 5'd0) & (member == 3'd3)) begin
+    end else if (is_write & pick_group[0] & pick_member[3]) begin
       result = {28'd0, write_data[3:0]};
-    end else if (is_write & (group == 5'd0) & (member == 3'd4)) begin
+    end else if (is_write & pick_group[0] & pick_member[4]) begin
       result = {16'd0, write_data[15:0]};
-    end else if (is_write & mapped & (group != 5'd0)) begin
+    end else if (is_write & mapped & !pick_group[0]) begin
       result = 32'd0;
     end else begin
       result = read_value;
@@ -294,7 +329,7 @@ module config_unit (
     end
   end
 
-  assign req_take = take;
+  assign req_take = take_q;
   assign resp_valid = resp_valid_q;
   assign resp_beat0 = resp_beat0_q;
   assign resp_beat1 = resp_beat1_q;

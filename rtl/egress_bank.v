@@ -10,8 +10,7 @@ module egress_bank #(
   input  [63:0] xout_data,
   input  [7:0]  xout_tag,
 
-  output        arr_valid,
-  output [2:0]  arr_src,
+  output [7:0]  arr_hot,
   output [3:0]  arr_seq,
   output        arr_eslot,
 
@@ -24,10 +23,19 @@ module egress_bank #(
   input  [ADDR_BITS-1:0] bist_waddr,
   input  [63:0] bist_wdata,
   input         bist_ren,
-  input  [ADDR_BITS-1:0] bist_raddr
+  input  [ADDR_BITS-1:0] bist_raddr,
+  output        bist_ones,
+  output        bist_any
 );
 
   localparam ESLOTS = (W + 3) / 4;
+
+  // the synchronized reset is registered once more next to this unit's flops
+  reg         local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // cell in progress
   reg  [2:0]  cell_src;
@@ -54,7 +62,7 @@ module egress_bank #(
   endgenerate
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       next_beat <= 3'd0;
     end else if (xout_valid & xout_sop) begin
       next_beat <= 3'd1;
@@ -64,7 +72,7 @@ module egress_bank #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cell_src <= 3'd0;
       cell_eslot <= 1'b0;
     end else if (xout_valid & xout_sop) begin
@@ -73,31 +81,47 @@ module egress_bank #(
     end
   end
 
-  // input register next to the bank
+  // test flag, copied next to the bank
+  reg         test_q;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
+      test_q <= 1'b0;
+    end else begin
+      test_q <= bist_active;
+    end
+  end
+
+  // input register next to the bank, which also takes the test writes
   reg         wr_valid;
-  reg         wr_sop;
+  reg  [7:0]  wr_hot;
   reg  [ADDR_BITS-1:0] wr_addr;
   reg  [63:0] wr_data;
   reg  [3:0]  wr_seq;
   reg         wr_eslot;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wr_valid <= 1'b0;
-      wr_sop <= 1'b0;
+      wr_hot <= 8'd0;
+    end else if (test_q) begin
+      wr_valid <= bist_wen;
+      wr_hot <= 8'd0;
     end else begin
       wr_valid <= xout_valid;
-      wr_sop <= xout_valid & xout_sop;
+      wr_hot <= (xout_valid & xout_sop) ? (8'd1 << tag_src) : 8'd0;
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wr_addr <= {ADDR_BITS{1'b0}};
       wr_seq <= 4'd0;
       wr_eslot <= 1'b0;
     end else begin
-      if (xout_valid) begin
+      if (test_q) begin
+        wr_addr <= bist_waddr;
+      end else if (xout_valid) begin
         wr_addr <= addr_d;
       end
       if (xout_valid & xout_sop) begin
@@ -108,28 +132,38 @@ module egress_bank #(
   end
 
   always @(posedge clk) begin
-    if (xout_valid) begin
+    if (test_q) begin
+      wr_data <= bist_wdata;
+    end else if (xout_valid) begin
       wr_data <= xout_data;
     end
   end
 
-  assign arr_valid = wr_valid & wr_sop;
-  assign arr_src = wr_addr[ADDR_BITS-1:ADDR_BITS-3];
+  // arrival of beat 0, its source one-hot
+  assign arr_hot = wr_hot;
   assign arr_seq = wr_seq;
   assign arr_eslot = wr_eslot;
 
-  // bist side of the bank
-  wire        ram_wen;
-  wire [ADDR_BITS-1:0] ram_waddr;
-  wire [63:0] ram_wdata;
+  // test side of the read port
   wire        ram_ren;
   wire [ADDR_BITS-1:0] ram_raddr;
 
-  assign ram_wen = bist_active ? bist_wen : wr_valid;
-  assign ram_waddr = bist_active ? bist_waddr : wr_addr;
-  assign ram_wdata = bist_active ? bist_wdata : wr_data;
-  assign ram_ren = bist_active ? bist_ren : ren;
-  assign ram_raddr = bist_active ? bist_raddr : raddr;
+  assign ram_ren = test_q ? bist_ren : ren;
+  assign ram_raddr = test_q ? bist_raddr : raddr;
+
+  // test read data reduced next to the bank, all ones and any one
+  reg         bist_ones_q;
+  reg         bist_any_q;
+
+  always @(posedge clk) begin
+    if (test_q) begin
+      bist_ones_q <= &rdata;
+      bist_any_q <= |rdata;
+    end
+  end
+
+  assign bist_ones = bist_ones_q;
+  assign bist_any = bist_any_q;
 
   generate
     if (ESLOTS == 2) begin : gen_ram_128
@@ -137,10 +171,10 @@ module egress_bank #(
         .rclk      (clk),
         .wclk      (clk),
         .ren_in    (ram_ren),
-        .wen_in    (ram_wen),
+        .wen_in    (wr_valid),
         .raddr_in  (ram_raddr),
-        .waddr_in  (ram_waddr),
-        .wdata_in  (ram_wdata),
+        .waddr_in  (wr_addr),
+        .wdata_in  (wr_data),
         .wmask_in  ({64{1'b1}}),
         .rdata_out (rdata)
       );
@@ -149,10 +183,10 @@ module egress_bank #(
         .rclk      (clk),
         .wclk      (clk),
         .ren_in    (ram_ren),
-        .wen_in    (ram_wen),
+        .wen_in    (wr_valid),
         .raddr_in  (ram_raddr),
-        .waddr_in  (ram_waddr),
-        .wdata_in  (ram_wdata),
+        .waddr_in  (wr_addr),
+        .wdata_in  (wr_data),
         .wmask_in  ({64{1'b1}}),
         .rdata_out (rdata)
       );

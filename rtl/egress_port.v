@@ -10,8 +10,7 @@ module egress_port #(
   output [63:0]  out_data,
   input          out_ready,
 
-  input  [3:0]   arr_valid,
-  input  [11:0]  arr_src,
+  input  [31:0]  arr_hot,
   input  [15:0]  arr_seq,
   input  [3:0]   arr_eslot,
 
@@ -34,6 +33,13 @@ module egress_port #(
   localparam ESLOTS  = (W + 3) / 4;
   localparam ENTRIES = 32 * ESLOTS;
 
+  // the synchronized reset is registered once more next to this unit's flops
+  reg         local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // reorder state, entry (p, i, s) at (8p+i)*ESLOTS+s
   reg  [ENTRIES-1:0]   present;
   reg  [ENTRIES*4-1:0] entry_seq;
@@ -46,7 +52,7 @@ module egress_port #(
   reg  [1:0]  next_plane;
   reg         next_eslot;
 
-  wire [ENTRIES-1:0] match;
+  reg  [ENTRIES-1:0] match;
   wire [7:0]         flow_ready;
   wire [7:0]         flow_pick;
   wire [2:0]         flow_index;
@@ -60,7 +66,6 @@ module egress_port #(
   genvar q;
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : gen_match
-      assign match[e] = present[e] & (entry_seq[e * 4 +: 4] == expected[((e / ESLOTS) % 8) * 4 +: 4]);
       assign entry_pick[e] = match[e] & flow_pick[(e / ESLOTS) % 8];
     end
     for (f = 0; f < 8; f = f + 1) begin : gen_flow
@@ -78,22 +83,17 @@ module egress_port #(
   assign pick_plane = entry_plane(entry_pick);
   assign pick_eslot = (ESLOTS == 2) ? entry_odd(entry_pick) : 1'b0;
 
-  // first requester after the flow served last
+  // first requester after the one served last
   function [7:0] rotate_pick;
     input [7:0] request;
     input [2:0] last;
-    reg   [2:0] index;
-    reg         found;
-    integer     k;
+    reg   [7:0] later;
     begin
-      rotate_pick = 8'd0;
-      found = 1'b0;
-      for (k = 1; k <= 8; k = k + 1) begin
-        index = last + k[2:0];
-        if (!found && request[index]) begin
-          rotate_pick[index] = 1'b1;
-          found = 1'b1;
-        end
+      later = request & ~((8'd2 << last) - 8'd1);
+      if (|later) begin
+        rotate_pick = later & (~later + 8'd1);
+      end else begin
+        rotate_pick = request & (~request + 8'd1);
       end
     end
   endfunction
@@ -136,15 +136,36 @@ module egress_port #(
   endfunction
 
   // arrivals set an entry, a decision clears it
+  // An entry matches when it holds its flow's expected sequence number. The
+  // match is registered, computed from the next state for both outcomes of the
+  // decision, so that the decision starts from flip-flops.
+  wire [31:0] expected_step;
+
   generate
+    for (f = 0; f < 8; f = f + 1) begin : gen_step
+      assign expected_step[f * 4 +: 4] = expected[f * 4 +: 4] + 4'd1;
+    end
     for (e = 0; e < ENTRIES; e = e + 1) begin : gen_entry
       localparam integer PLANE = e / (8 * ESLOTS);
       localparam integer SRC   = (e / ESLOTS) % 8;
       localparam integer SLOT  = e % ESLOTS;
-      wire arrive;
-      assign arrive = arr_valid[PLANE] & (arr_src[PLANE * 3 +: 3] == SRC[2:0]) & (arr_eslot[PLANE] == SLOT[0]);
+      wire       arrive;
+      wire [3:0] seq_next;
+      wire       held;
+      assign arrive = arr_hot[PLANE * 8 + SRC] & (arr_eslot[PLANE] == SLOT[0]);
+      assign seq_next = arrive ? arr_seq[PLANE * 4 +: 4] : entry_seq[e * 4 +: 4];
+      assign held = arrive | present[e];
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
+          match[e] <= 1'b0;
+        end else if (decide & flow_pick[SRC]) begin
+          match[e] <= held & (seq_next == expected_step[SRC * 4 +: 4]);
+        end else begin
+          match[e] <= held & (seq_next == expected[SRC * 4 +: 4]);
+        end
+      end
+      always @(posedge clk) begin
+        if (!local_rst_n) begin
           present[e] <= 1'b0;
         end else if (arrive) begin
           present[e] <= 1'b1;
@@ -153,7 +174,7 @@ module egress_port #(
         end
       end
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
           entry_seq[e * 4 +: 4] <= 4'd0;
         end else if (arrive) begin
           entry_seq[e * 4 +: 4] <= arr_seq[PLANE * 4 +: 4];
@@ -162,7 +183,7 @@ module egress_port #(
     end
     for (f = 0; f < 8; f = f + 1) begin : gen_expected
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
           expected[f * 4 +: 4] <= 4'd0;
         end else if (decide & flow_pick[f]) begin
           expected[f * 4 +: 4] <= expected[f * 4 +: 4] + 4'd1;
@@ -172,7 +193,7 @@ module egress_port #(
   endgenerate
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       last_flow <= 3'd7;
     end else if (decide) begin
       last_flow <= flow_index;
@@ -192,13 +213,21 @@ module egress_port #(
   reg         cur_eslot;
   reg  [2:0]  cur_beat;
 
-  // bank read data stage, skid and output registers
+  // bank read data stage, read register, skid and output registers
   reg         d_valid;
   reg         d_resp;
   reg  [1:0]  d_plane;
   reg  [2:0]  d_beat;
   reg  [2:0]  d_src;
   reg         d_eslot;
+
+  reg         r_valid;
+  reg         r_sop;
+  reg         r_last;
+  reg  [2:0]  r_src;
+  reg  [1:0]  r_plane;
+  reg         r_eslot;
+  reg  [63:0] r_data;
 
   reg         s_valid;
   reg         s_sop;
@@ -222,15 +251,30 @@ module egress_port #(
   wire        load_resp;
   wire        load_next;
 
-  // a new beat goes into the pipe only when the data stage is sure to empty
-  assign launch = cur_valid & (!d_valid | !s_valid);
+  // Read credits, one for each of the data, read, skid and output registers.
+  // A beat that leaves the port returns its credit in the next cycle, so the
+  // read side never waits on the state near the port.
+  reg  [2:0]  credits;
+  reg         depart_q;
+
+  assign launch = cur_valid & ((credits != 3'd0) | depart_q);
   assign cell_end = launch & (cur_beat == 3'd7);
   assign load = !cur_valid | cell_end;
   assign load_resp = load & resp_full & !(cur_valid & cur_resp);
   assign load_next = load & !load_resp & next_valid;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
+      credits <= 3'd4;
+    end else if (launch & !depart_q) begin
+      credits <= credits - 3'd1;
+    end else if (depart_q & !launch) begin
+      credits <= credits + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
       next_valid <= 1'b0;
     end else if (decide) begin
       next_valid <= 1'b1;
@@ -240,7 +284,7 @@ module egress_port #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       next_src <= 3'd0;
       next_plane <= 2'd0;
       next_eslot <= 1'b0;
@@ -252,7 +296,7 @@ module egress_port #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cur_valid <= 1'b0;
       cur_resp <= 1'b0;
       cur_beat <= 3'd0;
@@ -274,7 +318,7 @@ module egress_port #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cur_src <= 3'd0;
       cur_plane <= 2'd0;
       cur_eslot <= 1'b0;
@@ -286,7 +330,7 @@ module egress_port #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       resp_full <= 1'b0;
     end else if (resp_valid) begin
       resp_full <= 1'b1;
@@ -315,29 +359,27 @@ module egress_port #(
     end
   endgenerate
 
-  // data stage
-  wire        absorbed;
-  wire        depart;
+  // data stage, held in the bank while the read register is held
+  wire        d_move;
   wire [63:0] d_data;
   wire        d_sop;
   wire        d_last;
 
-  assign depart = o_valid & out_ready;
-  assign absorbed = d_valid & (!s_valid | depart);
+  assign d_move = d_valid & (!r_valid | !s_valid);
   assign d_sop = (d_beat == 3'd0);
   assign d_last = !d_resp & (d_beat == 3'd7);
   assign d_data = d_resp ? ((d_beat == 3'd0) ? resp_data0 : ((d_beat == 3'd1) ? resp_data1 : 64'd0)) : rdata[d_plane * 64 +: 64];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       d_valid <= 1'b0;
     end else begin
-      d_valid <= launch | (d_valid & !absorbed);
+      d_valid <= launch | (d_valid & !d_move);
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       d_resp <= 1'b0;
       d_plane <= 2'd0;
       d_beat <= 3'd0;
@@ -352,33 +394,65 @@ module egress_port #(
     end
   end
 
-  // output and skid registers
-  wire        o_from_s;
-  wire        o_from_d;
-  wire        s_from_d;
+  // read register, which gives the route from the banks in the spine a cycle
+  // of its own
+  wire        r_open;
 
-  assign o_from_s = depart & s_valid;
-  assign o_from_d = d_valid & !s_valid & (depart | !o_valid);
-  assign s_from_d = d_valid & ((s_valid & depart) | (o_valid & !s_valid & !depart));
+  assign r_open = !r_valid | !s_valid;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
+      r_valid <= 1'b0;
+      r_sop <= 1'b0;
+      r_last <= 1'b0;
+      r_src <= 3'd0;
+      r_plane <= 2'd0;
+      r_eslot <= 1'b0;
+    end else if (r_open) begin
+      r_valid <= d_valid;
+      r_sop <= d_sop;
+      r_last <= d_last;
+      r_src <= d_src;
+      r_plane <= d_plane;
+      r_eslot <= d_eslot;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (r_open) begin
+      r_data <= d_data;
+    end
+  end
+
+  // output and skid registers
+  // out_ready only gates register enables. The skid register copies the read
+  // register whenever it is empty and keeps the copy only when the output
+  // register is held, so its own enable is registered.
+  wire        depart;
+  wire        o_load;
+
+  assign depart = o_valid & out_ready;
+  assign o_load = out_ready | !o_valid;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
       o_valid <= 1'b0;
-      o_sop <= 1'b0;
       s_valid <= 1'b0;
     end else begin
-      o_valid <= o_from_s | o_from_d | (o_valid & !depart);
-      s_valid <= s_from_d | (s_valid & !depart);
-      if (o_from_s) begin
-        o_sop <= s_sop;
-      end else if (o_from_d) begin
-        o_sop <= d_sop;
+      if (o_load) begin
+        o_valid <= s_valid | r_valid;
+      end
+      if (s_valid) begin
+        s_valid <= !out_ready;
+      end else begin
+        s_valid <= r_valid & o_valid & !out_ready;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
+      o_sop <= 1'b0;
       o_last <= 1'b0;
       o_src <= 3'd0;
       o_plane <= 2'd0;
@@ -389,62 +463,53 @@ module egress_port #(
       s_plane <= 2'd0;
       s_eslot <= 1'b0;
     end else begin
-      if (o_from_s) begin
-        o_last <= s_last;
-        o_src <= s_src;
-        o_plane <= s_plane;
-        o_eslot <= s_eslot;
-      end else if (o_from_d) begin
-        o_last <= d_last;
-        o_src <= d_src;
-        o_plane <= d_plane;
-        o_eslot <= d_eslot;
+      if (o_load) begin
+        o_sop <= s_valid ? s_sop : r_sop;
+        o_last <= s_valid ? s_last : r_last;
+        o_src <= s_valid ? s_src : r_src;
+        o_plane <= s_valid ? s_plane : r_plane;
+        o_eslot <= s_valid ? s_eslot : r_eslot;
       end
-      if (s_from_d) begin
-        s_sop <= d_sop;
-        s_last <= d_last;
-        s_src <= d_src;
-        s_plane <= d_plane;
-        s_eslot <= d_eslot;
+      if (!s_valid) begin
+        s_sop <= r_sop;
+        s_last <= r_last;
+        s_src <= r_src;
+        s_plane <= r_plane;
+        s_eslot <= r_eslot;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (o_from_s) begin
-      o_data <= s_data;
-    end else if (o_from_d) begin
-      o_data <= d_data;
+    if (o_load) begin
+      o_data <= s_valid ? s_data : r_data;
     end
-    if (s_from_d) begin
-      s_data <= d_data;
+    if (!s_valid) begin
+      s_data <= r_data;
     end
   end
 
-  // egress slot credit once the last beat has left
+  // egress slot credit once the last beat has left; the credit fields are
+  // copied every cycle, so out_ready reaches only two registers here
   reg         ret_valid_q;
   reg  [2:0]  ret_src_q;
   reg  [1:0]  ret_plane_q;
   reg         ret_eslot_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
+      depart_q <= 1'b0;
       ret_valid_q <= 1'b0;
     end else begin
+      depart_q <= depart;
       ret_valid_q <= depart & o_last;
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      ret_src_q <= 3'd0;
-      ret_plane_q <= 2'd0;
-      ret_eslot_q <= 1'b0;
-    end else if (depart & o_last) begin
-      ret_src_q <= o_src;
-      ret_plane_q <= o_plane;
-      ret_eslot_q <= o_eslot;
-    end
+    ret_src_q <= o_src;
+    ret_plane_q <= o_plane;
+    ret_eslot_q <= o_eslot;
   end
 
   assign out_valid = o_valid & rst_n;

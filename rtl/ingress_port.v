@@ -41,6 +41,13 @@ module ingress_port #(
   output        credits_rest
 );
 
+  // the synchronized reset is registered once more next to this unit's flops
+  reg         local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // framing state
   reg         ready_q;
   reg         in_cell;
@@ -79,23 +86,27 @@ module ingress_port #(
   wire [1023:0] rows;
 
   // beat acceptance and buffer write
+  // in_valid and in_sop arrive late from the lane PCS, so each decision below
+  // is made for every value they can take and they select it at the end
   wire        accept;
-  wire        write_beat;
-  wire [3:0]  write_row;
-  wire [15:0] row_enable;
+  wire        tail_ready;
   wire        complete;
+  wire [15:0] row_enable;
 
   assign accept = in_valid & ready_q;
-  assign write_beat = accept & (in_sop | in_cell);
-  assign write_row = in_sop ? {fill_slot, 3'd0} : {fill_slot, beat_count};
-  assign complete = accept & !in_sop & in_cell & (beat_count == 3'd7);
+  assign tail_ready = ready_q & in_cell & (beat_count == 3'd7);
+  assign complete = in_valid & !in_sop & tail_ready;
 
   genvar k;
   generate
     for (k = 0; k < 16; k = k + 1) begin : gen_row
       wire       row_clk;
+      wire       row_on_sop;
+      wire       row_on_beat;
       reg [63:0] beat_q;
-      assign row_enable[k] = write_beat & (write_row == k);
+      assign row_on_sop = ready_q & ({fill_slot, 3'd0} == k);
+      assign row_on_beat = ready_q & in_cell & ({fill_slot, beat_count} == k);
+      assign row_enable[k] = in_valid & (in_sop ? row_on_sop : row_on_beat);
       clock_gate u_cg (
         .clk         (clk),
         .enable      (row_enable[k]),
@@ -125,7 +136,7 @@ module ingress_port #(
   assign head_beat1 = rows[{head_slot, 3'd1} * 64 +: 64];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       slot_dest0 <= 3'd0;
       slot_config0 <= 1'b0;
       slot_dest1 <= 3'd0;
@@ -168,7 +179,7 @@ module ingress_port #(
     .W (W)
   ) u_select (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .dest_hot     (head_dest_hot),
     .plane_enable (plane_enable),
     .take         (commit),
@@ -181,31 +192,55 @@ module ingress_port #(
     .credits_rest (credits_rest)
   );
 
-  // slot bookkeeping
+  // slot bookkeeping, without and with a cell completed in this cycle
   wire [1:0]  fill_mask;
   wire [1:0]  head_mask;
   wire [1:0]  disp_mask;
   wire        disp_last;
-  wire [1:0]  set_mask;
-  wire [1:0]  busy_kept;
-  wire        fill_slot_next;
-  wire        in_cell_next;
-  wire [1:0]  pending_next;
+  wire [1:0]  disp_clear;
+  wire [1:0]  head_clear;
+  wire [1:0]  busy_held;
+  wire [1:0]  busy_base;
+  wire [1:0]  busy_set;
+  wire [1:0]  pending_base;
+  wire [1:0]  pending_set;
   wire        head_slot_next;
+  wire        ready_idle;
+  wire        ready_start;
+  wire        ready_complete;
+  wire        ready_on_sop;
+  wire        ready_on_beat;
+  wire        in_cell_on_sop;
+  wire        in_cell_on_beat;
+  wire [2:0]  count_on_sop;
+  wire [2:0]  count_on_beat;
 
   assign fill_mask = fill_slot ? 2'b10 : 2'b01;
   assign head_mask = head_slot ? 2'b10 : 2'b01;
   assign disp_mask = disp_slot ? 2'b10 : 2'b01;
   assign disp_last = disp_active & (disp_beat == 3'd7);
-  assign set_mask = complete ? fill_mask : 2'b00;
-  assign busy_kept = (busy | set_mask) & ~(disp_last ? disp_mask : 2'b00);
-  assign fill_slot_next = complete ? !fill_slot : fill_slot;
-  assign in_cell_next = (accept & in_sop) | (in_cell & !complete);
-  assign pending_next = (pending | set_mask) & ~(advance ? head_mask : 2'b00);
+  assign disp_clear = disp_last ? disp_mask : 2'b00;
+  assign head_clear = release_head ? head_mask : 2'b00;
+  assign busy_held = busy & ~disp_clear;
+  assign busy_base = busy_held & ~head_clear;
+  assign busy_set = fill_mask & ~disp_clear & ~head_clear;
+  assign pending_base = pending & ~(advance ? head_mask : 2'b00);
+  assign pending_set = fill_mask & ~(advance ? head_mask : 2'b00);
   assign head_slot_next = advance ? !head_slot : head_slot;
 
+  // a slot freed by a discard or a move opens the port one cycle later
+  assign ready_idle = !busy_held[fill_slot] & (in_cell | !mbist_close);
+  assign ready_start = !busy_held[fill_slot];
+  assign ready_complete = !busy_held[!fill_slot] & !mbist_close;
+  assign ready_on_sop = ready_q ? ready_start : ready_idle;
+  assign ready_on_beat = tail_ready ? ready_complete : ready_idle;
+  assign in_cell_on_sop = ready_q | in_cell;
+  assign in_cell_on_beat = in_cell & !tail_ready;
+  assign count_on_sop = ready_q ? 3'd1 : beat_count;
+  assign count_on_beat = (ready_q & in_cell) ? beat_count + 3'd1 : beat_count;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       in_cell <= 1'b0;
       beat_count <= 3'd0;
       fill_slot <= 1'b0;
@@ -213,27 +248,30 @@ module ingress_port #(
       pending <= 2'b00;
       head_slot <= 1'b0;
       head_valid <= 1'b0;
+    end else begin
+      in_cell <= in_valid ? (in_sop ? in_cell_on_sop : in_cell_on_beat) : in_cell;
+      fill_slot <= complete ? !fill_slot : fill_slot;
+      beat_count <= in_valid ? (in_sop ? count_on_sop : count_on_beat) : beat_count;
+      busy <= busy_base | (complete ? busy_set : 2'b00);
+      pending <= pending_base | (complete ? pending_set : 2'b00);
+      head_slot <= head_slot_next;
+      head_valid <= pending_base[head_slot_next] | (complete & pending_set[head_slot_next]);
+    end
+  end
+
+  // ready_q takes the synchronized reset itself, so the port opens one cycle
+  // after the reset is released, while the state above leaves reset with it
+  always @(posedge clk) begin
+    if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      in_cell <= in_cell_next;
-      fill_slot <= fill_slot_next;
-      if (accept & in_sop) begin
-        beat_count <= 3'd1;
-      end else if (accept & in_cell) begin
-        beat_count <= beat_count + 3'd1;
-      end
-      busy <= busy_kept & ~(release_head ? head_mask : 2'b00);
-      pending <= pending_next;
-      head_slot <= head_slot_next;
-      head_valid <= pending_next[head_slot_next];
-      // a slot freed by a discard or a move opens the port one cycle later
-      ready_q <= !busy_kept[fill_slot_next] & (in_cell_next | !mbist_close);
+      ready_q <= in_valid ? (in_sop ? ready_on_sop : ready_on_beat) : ready_idle;
     end
   end
 
   // a header written in this cycle is picked up in the next, long before its cell completes
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       head_dest_hot <= 8'd1;
       head_config <= 1'b0;
     end else begin
@@ -244,7 +282,7 @@ module ingress_port #(
 
   // head timer
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       hol_timer <= 17'd0;
       hol_expired <= 1'b0;
     end else if (advance | !head_valid) begin
@@ -261,7 +299,7 @@ module ingress_port #(
   assign read_row = disp_active ? {disp_slot, disp_beat} : {head_slot, 3'd0};
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       disp_active <= 1'b0;
       disp_slot <= 1'b0;
       disp_beat <= 3'd0;
@@ -295,7 +333,7 @@ module ingress_port #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bus_tag_q <= 5'd0;
     end else if (commit) begin
       bus_tag_q <= {seq, eslot};
@@ -304,7 +342,7 @@ module ingress_port #(
 
   // configuration request register
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       req_valid_q <= 1'b0;
     end else if (move) begin
       req_valid_q <= 1'b1;
@@ -322,7 +360,7 @@ module ingress_port #(
 
   // event pulses
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cnt_discard_q <= 1'b0;
       cnt_runt_q <= 1'b0;
       cnt_extra_q <= 1'b0;

@@ -32,6 +32,8 @@ module mbist_engine #(
     reg written_value;
     reg descending;
     reg [BANKS-1:0] mismatch;
+    reg [BANKS-1:0] mismatch_q;
+    reg expect_ones;
 
     wire element_end;
     wire [ADDR_BITS-1:0] next_address;
@@ -74,11 +76,13 @@ module mbist_engine #(
     assign next_address = descending ? address - 1'b1 : address + 1'b1;
 
     // Each address takes eight cycles: read in phase 0, write in phase 1, compare
-    // in phase 7. Any bank whose read data arrives within six cycles of bist_ren
-    // and holds until the next read is therefore tested without a latency setting.
+    // in phase 7 on the mismatch registered in phase 6, against an expected value
+    // registered in phase 0. Any bank whose read data arrives within five cycles
+    // of bist_ren and holds until the next read is therefore tested without a
+    // latency setting.
     always @(*) begin
         for (bank = 0; bank < BANKS; bank = bank + 1) begin
-            if (read_value) begin
+            if (expect_ones) begin
                 mismatch[bank] = ~&bist_rdata[64*bank +: 64];
             end else begin
                 mismatch[bank] = |bist_rdata[64*bank +: 64];
@@ -123,7 +127,7 @@ module mbist_engine #(
                 write_value <= written_value;
                 if (phase == 3'd7) begin
                     if (has_read) begin
-                        fail <= fail | mismatch;
+                        fail <= fail | mismatch_q;
                     end
                     if (!element_end) begin
                         address <= next_address;
@@ -138,6 +142,11 @@ module mbist_engine #(
                 end
             end
         end
+    end
+
+    always @(posedge clk) begin
+        expect_ones <= read_value;
+        mismatch_q <= mismatch;
     end
 
     always @(posedge clk) begin

@@ -368,13 +368,22 @@ module xbar_plane (
         .bist_read_address(bist_raddr)
     );
 
+    // mbist_run feeds the engine's whole next state, which is more than the input
+    // budget allows, so it is registered first. Like the engine's own copy it has
+    // no reset, so a level held through reset starts nothing.
+    reg mbist_run_q;
+
+    always @(posedge clk) begin
+        mbist_run_q <= mbist_run;
+    end
+
     mbist_engine #(
         .BANKS(8),
         .ADDR_BITS(7)
     ) u_mbist (
         .clk(clk),
         .rst_n(rst_n),
-        .run(mbist_run),
+        .run(mbist_run_q),
         .active(bist_active),
         .done(mbist_done),
         .fail(mbist_fail),

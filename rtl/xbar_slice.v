@@ -157,7 +157,12 @@ module xbar_slice #(
   assign out7_sop = out_sop[7];
   assign out7_data = out_data[448 +: 64];
 
-  // ingress broadcast buses, plane p valid of port i at bit 4i+p
+  // ingress broadcast buses, plane p valid of port i at bit 4i+p, as the
+  // dispatch registers drive them and after the transport registers
+  wire [31:0]  disp_valid;
+  wire [7:0]   disp_sop;
+  wire [511:0] disp_data;
+  wire [39:0]  disp_tag;
   wire [31:0]  bus_valid;
   wire [7:0]   bus_sop;
   wire [511:0] bus_data;
@@ -168,15 +173,19 @@ module xbar_slice #(
   wire [31:0]   xout_sop;
   wire [2047:0] xout_data;
   wire [255:0]  xout_tag;
+  wire [31:0]   plane_credit_valid;
+  wire [95:0]   plane_credit_src;
   wire [31:0]   xcredit_valid;
   wire [95:0]   xcredit_src;
 
   // egress banks, bank (p, j) at index 8p+j
-  wire [31:0]   arr_valid;
-  wire [95:0]   arr_src;
+  wire [255:0]  arr_hot;
   wire [127:0]  arr_seq;
   wire [31:0]   arr_eslot;
   wire [2047:0] bank_rdata;
+  wire [31:0]   bist_ones;
+  wire [31:0]   bist_any;
+  wire [2047:0] bist_rdata;
 
   // egress read side, port j plane p at index 4j+p
   wire [31:0]   egress_ren;
@@ -213,8 +222,10 @@ module xbar_slice #(
   wire          bist_run;
   wire [7:0]    port_idle;
   wire [7:0]    credits_rest;
-  wire [3:0]    plane_done;
-  wire [31:0]   plane_fail;
+  wire [3:0]    plane_mbist_done;
+  wire [31:0]   plane_mbist_fail;
+  reg  [3:0]    plane_done;
+  reg  [31:0]   plane_fail;
   wire          egress_done;
   wire [31:0]   egress_fail;
   wire          st_running;
@@ -263,10 +274,10 @@ module xbar_slice #(
     .in_sop       (in_sop[0]),
     .in_data      (in_data[0 +: 64]),
     .in_ready     (in_ready[0]),
-    .bus_valid    (bus_valid[0 +: 4]),
-    .bus_sop      (bus_sop[0]),
-    .bus_data     (bus_data[0 +: 64]),
-    .bus_tag      (bus_tag[0 +: 5]),
+    .bus_valid    (disp_valid[0 +: 4]),
+    .bus_sop      (disp_sop[0]),
+    .bus_data     (disp_data[0 +: 64]),
+    .bus_tag      (disp_tag[0 +: 5]),
     .xp_return    (xp_return[0 +: 32]),
     .eg_return    (eg_return[0 +: 64]),
     .port_enable  (port_enable),
@@ -297,10 +308,10 @@ module xbar_slice #(
     .in_sop       (in_sop[1]),
     .in_data      (in_data[64 +: 64]),
     .in_ready     (in_ready[1]),
-    .bus_valid    (bus_valid[4 +: 4]),
-    .bus_sop      (bus_sop[1]),
-    .bus_data     (bus_data[64 +: 64]),
-    .bus_tag      (bus_tag[5 +: 5]),
+    .bus_valid    (disp_valid[4 +: 4]),
+    .bus_sop      (disp_sop[1]),
+    .bus_data     (disp_data[64 +: 64]),
+    .bus_tag      (disp_tag[5 +: 5]),
     .xp_return    (xp_return[32 +: 32]),
     .eg_return    (eg_return[64 +: 64]),
     .port_enable  (port_enable),
@@ -331,10 +342,10 @@ module xbar_slice #(
     .in_sop       (in_sop[2]),
     .in_data      (in_data[128 +: 64]),
     .in_ready     (in_ready[2]),
-    .bus_valid    (bus_valid[8 +: 4]),
-    .bus_sop      (bus_sop[2]),
-    .bus_data     (bus_data[128 +: 64]),
-    .bus_tag      (bus_tag[10 +: 5]),
+    .bus_valid    (disp_valid[8 +: 4]),
+    .bus_sop      (disp_sop[2]),
+    .bus_data     (disp_data[128 +: 64]),
+    .bus_tag      (disp_tag[10 +: 5]),
     .xp_return    (xp_return[64 +: 32]),
     .eg_return    (eg_return[128 +: 64]),
     .port_enable  (port_enable),
@@ -365,10 +376,10 @@ module xbar_slice #(
     .in_sop       (in_sop[3]),
     .in_data      (in_data[192 +: 64]),
     .in_ready     (in_ready[3]),
-    .bus_valid    (bus_valid[12 +: 4]),
-    .bus_sop      (bus_sop[3]),
-    .bus_data     (bus_data[192 +: 64]),
-    .bus_tag      (bus_tag[15 +: 5]),
+    .bus_valid    (disp_valid[12 +: 4]),
+    .bus_sop      (disp_sop[3]),
+    .bus_data     (disp_data[192 +: 64]),
+    .bus_tag      (disp_tag[15 +: 5]),
     .xp_return    (xp_return[96 +: 32]),
     .eg_return    (eg_return[192 +: 64]),
     .port_enable  (port_enable),
@@ -399,10 +410,10 @@ module xbar_slice #(
     .in_sop       (in_sop[4]),
     .in_data      (in_data[256 +: 64]),
     .in_ready     (in_ready[4]),
-    .bus_valid    (bus_valid[16 +: 4]),
-    .bus_sop      (bus_sop[4]),
-    .bus_data     (bus_data[256 +: 64]),
-    .bus_tag      (bus_tag[20 +: 5]),
+    .bus_valid    (disp_valid[16 +: 4]),
+    .bus_sop      (disp_sop[4]),
+    .bus_data     (disp_data[256 +: 64]),
+    .bus_tag      (disp_tag[20 +: 5]),
     .xp_return    (xp_return[128 +: 32]),
     .eg_return    (eg_return[256 +: 64]),
     .port_enable  (port_enable),
@@ -433,10 +444,10 @@ module xbar_slice #(
     .in_sop       (in_sop[5]),
     .in_data      (in_data[320 +: 64]),
     .in_ready     (in_ready[5]),
-    .bus_valid    (bus_valid[20 +: 4]),
-    .bus_sop      (bus_sop[5]),
-    .bus_data     (bus_data[320 +: 64]),
-    .bus_tag      (bus_tag[25 +: 5]),
+    .bus_valid    (disp_valid[20 +: 4]),
+    .bus_sop      (disp_sop[5]),
+    .bus_data     (disp_data[320 +: 64]),
+    .bus_tag      (disp_tag[25 +: 5]),
     .xp_return    (xp_return[160 +: 32]),
     .eg_return    (eg_return[320 +: 64]),
     .port_enable  (port_enable),
@@ -467,10 +478,10 @@ module xbar_slice #(
     .in_sop       (in_sop[6]),
     .in_data      (in_data[384 +: 64]),
     .in_ready     (in_ready[6]),
-    .bus_valid    (bus_valid[24 +: 4]),
-    .bus_sop      (bus_sop[6]),
-    .bus_data     (bus_data[384 +: 64]),
-    .bus_tag      (bus_tag[30 +: 5]),
+    .bus_valid    (disp_valid[24 +: 4]),
+    .bus_sop      (disp_sop[6]),
+    .bus_data     (disp_data[384 +: 64]),
+    .bus_tag      (disp_tag[30 +: 5]),
     .xp_return    (xp_return[192 +: 32]),
     .eg_return    (eg_return[384 +: 64]),
     .port_enable  (port_enable),
@@ -501,10 +512,10 @@ module xbar_slice #(
     .in_sop       (in_sop[7]),
     .in_data      (in_data[448 +: 64]),
     .in_ready     (in_ready[7]),
-    .bus_valid    (bus_valid[28 +: 4]),
-    .bus_sop      (bus_sop[7]),
-    .bus_data     (bus_data[448 +: 64]),
-    .bus_tag      (bus_tag[35 +: 5]),
+    .bus_valid    (disp_valid[28 +: 4]),
+    .bus_sop      (disp_sop[7]),
+    .bus_data     (disp_data[448 +: 64]),
+    .bus_tag      (disp_tag[35 +: 5]),
     .xp_return    (xp_return[224 +: 32]),
     .eg_return    (eg_return[448 +: 64]),
     .port_enable  (port_enable),
@@ -524,6 +535,177 @@ module xbar_slice #(
     .credits_rest (credits_rest[7])
   );
 
+  // transport registers, placed midway between the hub and the planes
+  transport_stage u_xport0 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[0 +: 4]),
+    .in_sop    (disp_sop[0]),
+    .in_data   (disp_data[0 +: 64]),
+    .in_tag    (disp_tag[0 +: 5]),
+    .out_valid (bus_valid[0 +: 4]),
+    .out_sop   (bus_sop[0]),
+    .out_data  (bus_data[0 +: 64]),
+    .out_tag   (bus_tag[0 +: 5])
+  );
+
+  transport_stage u_xport1 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[4 +: 4]),
+    .in_sop    (disp_sop[1]),
+    .in_data   (disp_data[64 +: 64]),
+    .in_tag    (disp_tag[5 +: 5]),
+    .out_valid (bus_valid[4 +: 4]),
+    .out_sop   (bus_sop[1]),
+    .out_data  (bus_data[64 +: 64]),
+    .out_tag   (bus_tag[5 +: 5])
+  );
+
+  transport_stage u_xport2 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[8 +: 4]),
+    .in_sop    (disp_sop[2]),
+    .in_data   (disp_data[128 +: 64]),
+    .in_tag    (disp_tag[10 +: 5]),
+    .out_valid (bus_valid[8 +: 4]),
+    .out_sop   (bus_sop[2]),
+    .out_data  (bus_data[128 +: 64]),
+    .out_tag   (bus_tag[10 +: 5])
+  );
+
+  transport_stage u_xport3 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[12 +: 4]),
+    .in_sop    (disp_sop[3]),
+    .in_data   (disp_data[192 +: 64]),
+    .in_tag    (disp_tag[15 +: 5]),
+    .out_valid (bus_valid[12 +: 4]),
+    .out_sop   (bus_sop[3]),
+    .out_data  (bus_data[192 +: 64]),
+    .out_tag   (bus_tag[15 +: 5])
+  );
+
+  transport_stage u_xport4 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[16 +: 4]),
+    .in_sop    (disp_sop[4]),
+    .in_data   (disp_data[256 +: 64]),
+    .in_tag    (disp_tag[20 +: 5]),
+    .out_valid (bus_valid[16 +: 4]),
+    .out_sop   (bus_sop[4]),
+    .out_data  (bus_data[256 +: 64]),
+    .out_tag   (bus_tag[20 +: 5])
+  );
+
+  transport_stage u_xport5 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[20 +: 4]),
+    .in_sop    (disp_sop[5]),
+    .in_data   (disp_data[320 +: 64]),
+    .in_tag    (disp_tag[25 +: 5]),
+    .out_valid (bus_valid[20 +: 4]),
+    .out_sop   (bus_sop[5]),
+    .out_data  (bus_data[320 +: 64]),
+    .out_tag   (bus_tag[25 +: 5])
+  );
+
+  transport_stage u_xport6 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[24 +: 4]),
+    .in_sop    (disp_sop[6]),
+    .in_data   (disp_data[384 +: 64]),
+    .in_tag    (disp_tag[30 +: 5]),
+    .out_valid (bus_valid[24 +: 4]),
+    .out_sop   (bus_sop[6]),
+    .out_data  (bus_data[384 +: 64]),
+    .out_tag   (bus_tag[30 +: 5])
+  );
+
+  transport_stage u_xport7 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (disp_valid[28 +: 4]),
+    .in_sop    (disp_sop[7]),
+    .in_data   (disp_data[448 +: 64]),
+    .in_tag    (disp_tag[35 +: 5]),
+    .out_valid (bus_valid[28 +: 4]),
+    .out_sop   (bus_sop[7]),
+    .out_data  (bus_data[448 +: 64]),
+    .out_tag   (bus_tag[35 +: 5])
+  );
+
+  // reset and MBIST run, registered on their way to each plane
+  reg  [3:0] plane_rst_n;
+  reg  [3:0] plane_run;
+
+  always @(posedge clk) begin
+    plane_rst_n <= {4{rst_sync_n}};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      plane_run <= 4'd0;
+    end else begin
+      plane_run <= {4{bist_run}};
+    end
+  end
+
+  // crosspoint credits, registered on their way back from each plane
+  credit_stage u_xcredit0 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (plane_credit_valid[0 +: 8]),
+    .in_src    (plane_credit_src[0 +: 24]),
+    .out_valid (xcredit_valid[0 +: 8]),
+    .out_src   (xcredit_src[0 +: 24])
+  );
+
+  credit_stage u_xcredit1 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (plane_credit_valid[8 +: 8]),
+    .in_src    (plane_credit_src[24 +: 24]),
+    .out_valid (xcredit_valid[8 +: 8]),
+    .out_src   (xcredit_src[24 +: 24])
+  );
+
+  credit_stage u_xcredit2 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (plane_credit_valid[16 +: 8]),
+    .in_src    (plane_credit_src[48 +: 24]),
+    .out_valid (xcredit_valid[16 +: 8]),
+    .out_src   (xcredit_src[48 +: 24])
+  );
+
+  credit_stage u_xcredit3 (
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .in_valid  (plane_credit_valid[24 +: 8]),
+    .in_src    (plane_credit_src[72 +: 24]),
+    .out_valid (xcredit_valid[24 +: 8]),
+    .out_src   (xcredit_src[72 +: 24])
+  );
+
+  // MBIST results, registered on their way back from the planes
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      plane_done <= 4'd0;
+    end else begin
+      plane_done <= plane_mbist_done;
+    end
+  end
+
+  always @(posedge clk) begin
+    plane_fail <= plane_mbist_fail;
+  end
+
   // planes
   wire [7:0] plane0_xin_valid;
   wire [7:0] plane0_xin_sop;
@@ -533,7 +715,7 @@ module xbar_slice #(
 
   xbar_plane u_plane0 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (plane_rst_n[0]),
     .xin_valid     (plane0_xin_valid),
     .xin_sop       (plane0_xin_sop),
     .xin_data      (bus_data),
@@ -542,11 +724,11 @@ module xbar_slice #(
     .xout_sop      (xout_sop[0 +: 8]),
     .xout_data     (xout_data[0 +: 512]),
     .xout_tag      (xout_tag[0 +: 64]),
-    .xcredit_valid (xcredit_valid[0 +: 8]),
-    .xcredit_src   (xcredit_src[0 +: 24]),
-    .mbist_run     (bist_run),
-    .mbist_done    (plane_done[0]),
-    .mbist_fail    (plane_fail[0 +: 8]),
+    .xcredit_valid (plane_credit_valid[0 +: 8]),
+    .xcredit_src   (plane_credit_src[0 +: 24]),
+    .mbist_run     (plane_run[0]),
+    .mbist_done    (plane_mbist_done[0]),
+    .mbist_fail    (plane_mbist_fail[0 +: 8]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[0 +: 8]),
@@ -561,7 +743,7 @@ module xbar_slice #(
 
   xbar_plane u_plane1 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (plane_rst_n[1]),
     .xin_valid     (plane1_xin_valid),
     .xin_sop       (plane1_xin_sop),
     .xin_data      (bus_data),
@@ -570,11 +752,11 @@ module xbar_slice #(
     .xout_sop      (xout_sop[8 +: 8]),
     .xout_data     (xout_data[512 +: 512]),
     .xout_tag      (xout_tag[64 +: 64]),
-    .xcredit_valid (xcredit_valid[8 +: 8]),
-    .xcredit_src   (xcredit_src[24 +: 24]),
-    .mbist_run     (bist_run),
-    .mbist_done    (plane_done[1]),
-    .mbist_fail    (plane_fail[8 +: 8]),
+    .xcredit_valid (plane_credit_valid[8 +: 8]),
+    .xcredit_src   (plane_credit_src[24 +: 24]),
+    .mbist_run     (plane_run[1]),
+    .mbist_done    (plane_mbist_done[1]),
+    .mbist_fail    (plane_mbist_fail[8 +: 8]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[8 +: 8]),
@@ -589,7 +771,7 @@ module xbar_slice #(
 
   xbar_plane u_plane2 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (plane_rst_n[2]),
     .xin_valid     (plane2_xin_valid),
     .xin_sop       (plane2_xin_sop),
     .xin_data      (bus_data),
@@ -598,11 +780,11 @@ module xbar_slice #(
     .xout_sop      (xout_sop[16 +: 8]),
     .xout_data     (xout_data[1024 +: 512]),
     .xout_tag      (xout_tag[128 +: 64]),
-    .xcredit_valid (xcredit_valid[16 +: 8]),
-    .xcredit_src   (xcredit_src[48 +: 24]),
-    .mbist_run     (bist_run),
-    .mbist_done    (plane_done[2]),
-    .mbist_fail    (plane_fail[16 +: 8]),
+    .xcredit_valid (plane_credit_valid[16 +: 8]),
+    .xcredit_src   (plane_credit_src[48 +: 24]),
+    .mbist_run     (plane_run[2]),
+    .mbist_done    (plane_mbist_done[2]),
+    .mbist_fail    (plane_mbist_fail[16 +: 8]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[16 +: 8]),
@@ -617,7 +799,7 @@ module xbar_slice #(
 
   xbar_plane u_plane3 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (plane_rst_n[3]),
     .xin_valid     (plane3_xin_valid),
     .xin_sop       (plane3_xin_sop),
     .xin_data      (bus_data),
@@ -626,11 +808,11 @@ module xbar_slice #(
     .xout_sop      (xout_sop[24 +: 8]),
     .xout_data     (xout_data[1536 +: 512]),
     .xout_tag      (xout_tag[192 +: 64]),
-    .xcredit_valid (xcredit_valid[24 +: 8]),
-    .xcredit_src   (xcredit_src[72 +: 24]),
-    .mbist_run     (bist_run),
-    .mbist_done    (plane_done[3]),
-    .mbist_fail    (plane_fail[24 +: 8]),
+    .xcredit_valid (plane_credit_valid[24 +: 8]),
+    .xcredit_src   (plane_credit_src[72 +: 24]),
+    .mbist_run     (plane_run[3]),
+    .mbist_done    (plane_mbist_done[3]),
+    .mbist_fail    (plane_mbist_fail[24 +: 8]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[24 +: 8]),
@@ -650,8 +832,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[0]),
     .xout_data   (xout_data[0 +: 64]),
     .xout_tag    (xout_tag[0 +: 8]),
-    .arr_valid   (arr_valid[0]),
-    .arr_src     (arr_src[0 +: 3]),
+    .arr_hot     (arr_hot[0 +: 8]),
     .arr_seq     (arr_seq[0 +: 4]),
     .arr_eslot   (arr_eslot[0]),
     .ren         (egress_ren[0]),
@@ -662,7 +843,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[0]),
+    .bist_any    (bist_any[0])
   );
 
   egress_bank #(
@@ -674,8 +857,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[1]),
     .xout_data   (xout_data[64 +: 64]),
     .xout_tag    (xout_tag[8 +: 8]),
-    .arr_valid   (arr_valid[1]),
-    .arr_src     (arr_src[3 +: 3]),
+    .arr_hot     (arr_hot[8 +: 8]),
     .arr_seq     (arr_seq[4 +: 4]),
     .arr_eslot   (arr_eslot[1]),
     .ren         (egress_ren[4]),
@@ -686,7 +868,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[1]),
+    .bist_any    (bist_any[1])
   );
 
   egress_bank #(
@@ -698,8 +882,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[2]),
     .xout_data   (xout_data[128 +: 64]),
     .xout_tag    (xout_tag[16 +: 8]),
-    .arr_valid   (arr_valid[2]),
-    .arr_src     (arr_src[6 +: 3]),
+    .arr_hot     (arr_hot[16 +: 8]),
     .arr_seq     (arr_seq[8 +: 4]),
     .arr_eslot   (arr_eslot[2]),
     .ren         (egress_ren[8]),
@@ -710,7 +893,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[2]),
+    .bist_any    (bist_any[2])
   );
 
   egress_bank #(
@@ -722,8 +907,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[3]),
     .xout_data   (xout_data[192 +: 64]),
     .xout_tag    (xout_tag[24 +: 8]),
-    .arr_valid   (arr_valid[3]),
-    .arr_src     (arr_src[9 +: 3]),
+    .arr_hot     (arr_hot[24 +: 8]),
     .arr_seq     (arr_seq[12 +: 4]),
     .arr_eslot   (arr_eslot[3]),
     .ren         (egress_ren[12]),
@@ -734,7 +918,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[3]),
+    .bist_any    (bist_any[3])
   );
 
   egress_bank #(
@@ -746,8 +932,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[4]),
     .xout_data   (xout_data[256 +: 64]),
     .xout_tag    (xout_tag[32 +: 8]),
-    .arr_valid   (arr_valid[4]),
-    .arr_src     (arr_src[12 +: 3]),
+    .arr_hot     (arr_hot[32 +: 8]),
     .arr_seq     (arr_seq[16 +: 4]),
     .arr_eslot   (arr_eslot[4]),
     .ren         (egress_ren[16]),
@@ -758,7 +943,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[4]),
+    .bist_any    (bist_any[4])
   );
 
   egress_bank #(
@@ -770,8 +957,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[5]),
     .xout_data   (xout_data[320 +: 64]),
     .xout_tag    (xout_tag[40 +: 8]),
-    .arr_valid   (arr_valid[5]),
-    .arr_src     (arr_src[15 +: 3]),
+    .arr_hot     (arr_hot[40 +: 8]),
     .arr_seq     (arr_seq[20 +: 4]),
     .arr_eslot   (arr_eslot[5]),
     .ren         (egress_ren[20]),
@@ -782,7 +968,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[5]),
+    .bist_any    (bist_any[5])
   );
 
   egress_bank #(
@@ -794,8 +982,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[6]),
     .xout_data   (xout_data[384 +: 64]),
     .xout_tag    (xout_tag[48 +: 8]),
-    .arr_valid   (arr_valid[6]),
-    .arr_src     (arr_src[18 +: 3]),
+    .arr_hot     (arr_hot[48 +: 8]),
     .arr_seq     (arr_seq[24 +: 4]),
     .arr_eslot   (arr_eslot[6]),
     .ren         (egress_ren[24]),
@@ -806,7 +993,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[6]),
+    .bist_any    (bist_any[6])
   );
 
   egress_bank #(
@@ -818,8 +1007,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[7]),
     .xout_data   (xout_data[448 +: 64]),
     .xout_tag    (xout_tag[56 +: 8]),
-    .arr_valid   (arr_valid[7]),
-    .arr_src     (arr_src[21 +: 3]),
+    .arr_hot     (arr_hot[56 +: 8]),
     .arr_seq     (arr_seq[28 +: 4]),
     .arr_eslot   (arr_eslot[7]),
     .ren         (egress_ren[28]),
@@ -830,7 +1018,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[7]),
+    .bist_any    (bist_any[7])
   );
 
   egress_bank #(
@@ -842,8 +1032,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[8]),
     .xout_data   (xout_data[512 +: 64]),
     .xout_tag    (xout_tag[64 +: 8]),
-    .arr_valid   (arr_valid[8]),
-    .arr_src     (arr_src[24 +: 3]),
+    .arr_hot     (arr_hot[64 +: 8]),
     .arr_seq     (arr_seq[32 +: 4]),
     .arr_eslot   (arr_eslot[8]),
     .ren         (egress_ren[1]),
@@ -854,7 +1043,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[8]),
+    .bist_any    (bist_any[8])
   );
 
   egress_bank #(
@@ -866,8 +1057,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[9]),
     .xout_data   (xout_data[576 +: 64]),
     .xout_tag    (xout_tag[72 +: 8]),
-    .arr_valid   (arr_valid[9]),
-    .arr_src     (arr_src[27 +: 3]),
+    .arr_hot     (arr_hot[72 +: 8]),
     .arr_seq     (arr_seq[36 +: 4]),
     .arr_eslot   (arr_eslot[9]),
     .ren         (egress_ren[5]),
@@ -878,7 +1068,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[9]),
+    .bist_any    (bist_any[9])
   );
 
   egress_bank #(
@@ -890,8 +1082,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[10]),
     .xout_data   (xout_data[640 +: 64]),
     .xout_tag    (xout_tag[80 +: 8]),
-    .arr_valid   (arr_valid[10]),
-    .arr_src     (arr_src[30 +: 3]),
+    .arr_hot     (arr_hot[80 +: 8]),
     .arr_seq     (arr_seq[40 +: 4]),
     .arr_eslot   (arr_eslot[10]),
     .ren         (egress_ren[9]),
@@ -902,7 +1093,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[10]),
+    .bist_any    (bist_any[10])
   );
 
   egress_bank #(
@@ -914,8 +1107,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[11]),
     .xout_data   (xout_data[704 +: 64]),
     .xout_tag    (xout_tag[88 +: 8]),
-    .arr_valid   (arr_valid[11]),
-    .arr_src     (arr_src[33 +: 3]),
+    .arr_hot     (arr_hot[88 +: 8]),
     .arr_seq     (arr_seq[44 +: 4]),
     .arr_eslot   (arr_eslot[11]),
     .ren         (egress_ren[13]),
@@ -926,7 +1118,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[11]),
+    .bist_any    (bist_any[11])
   );
 
   egress_bank #(
@@ -938,8 +1132,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[12]),
     .xout_data   (xout_data[768 +: 64]),
     .xout_tag    (xout_tag[96 +: 8]),
-    .arr_valid   (arr_valid[12]),
-    .arr_src     (arr_src[36 +: 3]),
+    .arr_hot     (arr_hot[96 +: 8]),
     .arr_seq     (arr_seq[48 +: 4]),
     .arr_eslot   (arr_eslot[12]),
     .ren         (egress_ren[17]),
@@ -950,7 +1143,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[12]),
+    .bist_any    (bist_any[12])
   );
 
   egress_bank #(
@@ -962,8 +1157,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[13]),
     .xout_data   (xout_data[832 +: 64]),
     .xout_tag    (xout_tag[104 +: 8]),
-    .arr_valid   (arr_valid[13]),
-    .arr_src     (arr_src[39 +: 3]),
+    .arr_hot     (arr_hot[104 +: 8]),
     .arr_seq     (arr_seq[52 +: 4]),
     .arr_eslot   (arr_eslot[13]),
     .ren         (egress_ren[21]),
@@ -974,7 +1168,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[13]),
+    .bist_any    (bist_any[13])
   );
 
   egress_bank #(
@@ -986,8 +1182,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[14]),
     .xout_data   (xout_data[896 +: 64]),
     .xout_tag    (xout_tag[112 +: 8]),
-    .arr_valid   (arr_valid[14]),
-    .arr_src     (arr_src[42 +: 3]),
+    .arr_hot     (arr_hot[112 +: 8]),
     .arr_seq     (arr_seq[56 +: 4]),
     .arr_eslot   (arr_eslot[14]),
     .ren         (egress_ren[25]),
@@ -998,7 +1193,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[14]),
+    .bist_any    (bist_any[14])
   );
 
   egress_bank #(
@@ -1010,8 +1207,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[15]),
     .xout_data   (xout_data[960 +: 64]),
     .xout_tag    (xout_tag[120 +: 8]),
-    .arr_valid   (arr_valid[15]),
-    .arr_src     (arr_src[45 +: 3]),
+    .arr_hot     (arr_hot[120 +: 8]),
     .arr_seq     (arr_seq[60 +: 4]),
     .arr_eslot   (arr_eslot[15]),
     .ren         (egress_ren[29]),
@@ -1022,7 +1218,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[15]),
+    .bist_any    (bist_any[15])
   );
 
   egress_bank #(
@@ -1034,8 +1232,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[16]),
     .xout_data   (xout_data[1024 +: 64]),
     .xout_tag    (xout_tag[128 +: 8]),
-    .arr_valid   (arr_valid[16]),
-    .arr_src     (arr_src[48 +: 3]),
+    .arr_hot     (arr_hot[128 +: 8]),
     .arr_seq     (arr_seq[64 +: 4]),
     .arr_eslot   (arr_eslot[16]),
     .ren         (egress_ren[2]),
@@ -1046,7 +1243,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[16]),
+    .bist_any    (bist_any[16])
   );
 
   egress_bank #(
@@ -1058,8 +1257,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[17]),
     .xout_data   (xout_data[1088 +: 64]),
     .xout_tag    (xout_tag[136 +: 8]),
-    .arr_valid   (arr_valid[17]),
-    .arr_src     (arr_src[51 +: 3]),
+    .arr_hot     (arr_hot[136 +: 8]),
     .arr_seq     (arr_seq[68 +: 4]),
     .arr_eslot   (arr_eslot[17]),
     .ren         (egress_ren[6]),
@@ -1070,7 +1268,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[17]),
+    .bist_any    (bist_any[17])
   );
 
   egress_bank #(
@@ -1082,8 +1282,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[18]),
     .xout_data   (xout_data[1152 +: 64]),
     .xout_tag    (xout_tag[144 +: 8]),
-    .arr_valid   (arr_valid[18]),
-    .arr_src     (arr_src[54 +: 3]),
+    .arr_hot     (arr_hot[144 +: 8]),
     .arr_seq     (arr_seq[72 +: 4]),
     .arr_eslot   (arr_eslot[18]),
     .ren         (egress_ren[10]),
@@ -1094,7 +1293,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[18]),
+    .bist_any    (bist_any[18])
   );
 
   egress_bank #(
@@ -1106,8 +1307,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[19]),
     .xout_data   (xout_data[1216 +: 64]),
     .xout_tag    (xout_tag[152 +: 8]),
-    .arr_valid   (arr_valid[19]),
-    .arr_src     (arr_src[57 +: 3]),
+    .arr_hot     (arr_hot[152 +: 8]),
     .arr_seq     (arr_seq[76 +: 4]),
     .arr_eslot   (arr_eslot[19]),
     .ren         (egress_ren[14]),
@@ -1118,7 +1318,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[19]),
+    .bist_any    (bist_any[19])
   );
 
   egress_bank #(
@@ -1130,8 +1332,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[20]),
     .xout_data   (xout_data[1280 +: 64]),
     .xout_tag    (xout_tag[160 +: 8]),
-    .arr_valid   (arr_valid[20]),
-    .arr_src     (arr_src[60 +: 3]),
+    .arr_hot     (arr_hot[160 +: 8]),
     .arr_seq     (arr_seq[80 +: 4]),
     .arr_eslot   (arr_eslot[20]),
     .ren         (egress_ren[18]),
@@ -1142,7 +1343,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[20]),
+    .bist_any    (bist_any[20])
   );
 
   egress_bank #(
@@ -1154,8 +1357,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[21]),
     .xout_data   (xout_data[1344 +: 64]),
     .xout_tag    (xout_tag[168 +: 8]),
-    .arr_valid   (arr_valid[21]),
-    .arr_src     (arr_src[63 +: 3]),
+    .arr_hot     (arr_hot[168 +: 8]),
     .arr_seq     (arr_seq[84 +: 4]),
     .arr_eslot   (arr_eslot[21]),
     .ren         (egress_ren[22]),
@@ -1166,7 +1368,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[21]),
+    .bist_any    (bist_any[21])
   );
 
   egress_bank #(
@@ -1178,8 +1382,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[22]),
     .xout_data   (xout_data[1408 +: 64]),
     .xout_tag    (xout_tag[176 +: 8]),
-    .arr_valid   (arr_valid[22]),
-    .arr_src     (arr_src[66 +: 3]),
+    .arr_hot     (arr_hot[176 +: 8]),
     .arr_seq     (arr_seq[88 +: 4]),
     .arr_eslot   (arr_eslot[22]),
     .ren         (egress_ren[26]),
@@ -1190,7 +1393,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[22]),
+    .bist_any    (bist_any[22])
   );
 
   egress_bank #(
@@ -1202,8 +1407,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[23]),
     .xout_data   (xout_data[1472 +: 64]),
     .xout_tag    (xout_tag[184 +: 8]),
-    .arr_valid   (arr_valid[23]),
-    .arr_src     (arr_src[69 +: 3]),
+    .arr_hot     (arr_hot[184 +: 8]),
     .arr_seq     (arr_seq[92 +: 4]),
     .arr_eslot   (arr_eslot[23]),
     .ren         (egress_ren[30]),
@@ -1214,7 +1418,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[23]),
+    .bist_any    (bist_any[23])
   );
 
   egress_bank #(
@@ -1226,8 +1432,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[24]),
     .xout_data   (xout_data[1536 +: 64]),
     .xout_tag    (xout_tag[192 +: 8]),
-    .arr_valid   (arr_valid[24]),
-    .arr_src     (arr_src[72 +: 3]),
+    .arr_hot     (arr_hot[192 +: 8]),
     .arr_seq     (arr_seq[96 +: 4]),
     .arr_eslot   (arr_eslot[24]),
     .ren         (egress_ren[3]),
@@ -1238,7 +1443,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[24]),
+    .bist_any    (bist_any[24])
   );
 
   egress_bank #(
@@ -1250,8 +1457,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[25]),
     .xout_data   (xout_data[1600 +: 64]),
     .xout_tag    (xout_tag[200 +: 8]),
-    .arr_valid   (arr_valid[25]),
-    .arr_src     (arr_src[75 +: 3]),
+    .arr_hot     (arr_hot[200 +: 8]),
     .arr_seq     (arr_seq[100 +: 4]),
     .arr_eslot   (arr_eslot[25]),
     .ren         (egress_ren[7]),
@@ -1262,7 +1468,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[25]),
+    .bist_any    (bist_any[25])
   );
 
   egress_bank #(
@@ -1274,8 +1482,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[26]),
     .xout_data   (xout_data[1664 +: 64]),
     .xout_tag    (xout_tag[208 +: 8]),
-    .arr_valid   (arr_valid[26]),
-    .arr_src     (arr_src[78 +: 3]),
+    .arr_hot     (arr_hot[208 +: 8]),
     .arr_seq     (arr_seq[104 +: 4]),
     .arr_eslot   (arr_eslot[26]),
     .ren         (egress_ren[11]),
@@ -1286,7 +1493,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[26]),
+    .bist_any    (bist_any[26])
   );
 
   egress_bank #(
@@ -1298,8 +1507,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[27]),
     .xout_data   (xout_data[1728 +: 64]),
     .xout_tag    (xout_tag[216 +: 8]),
-    .arr_valid   (arr_valid[27]),
-    .arr_src     (arr_src[81 +: 3]),
+    .arr_hot     (arr_hot[216 +: 8]),
     .arr_seq     (arr_seq[108 +: 4]),
     .arr_eslot   (arr_eslot[27]),
     .ren         (egress_ren[15]),
@@ -1310,7 +1518,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[27]),
+    .bist_any    (bist_any[27])
   );
 
   egress_bank #(
@@ -1322,8 +1532,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[28]),
     .xout_data   (xout_data[1792 +: 64]),
     .xout_tag    (xout_tag[224 +: 8]),
-    .arr_valid   (arr_valid[28]),
-    .arr_src     (arr_src[84 +: 3]),
+    .arr_hot     (arr_hot[224 +: 8]),
     .arr_seq     (arr_seq[112 +: 4]),
     .arr_eslot   (arr_eslot[28]),
     .ren         (egress_ren[19]),
@@ -1334,7 +1543,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[28]),
+    .bist_any    (bist_any[28])
   );
 
   egress_bank #(
@@ -1346,8 +1557,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[29]),
     .xout_data   (xout_data[1856 +: 64]),
     .xout_tag    (xout_tag[232 +: 8]),
-    .arr_valid   (arr_valid[29]),
-    .arr_src     (arr_src[87 +: 3]),
+    .arr_hot     (arr_hot[232 +: 8]),
     .arr_seq     (arr_seq[116 +: 4]),
     .arr_eslot   (arr_eslot[29]),
     .ren         (egress_ren[23]),
@@ -1358,7 +1568,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[29]),
+    .bist_any    (bist_any[29])
   );
 
   egress_bank #(
@@ -1370,8 +1582,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[30]),
     .xout_data   (xout_data[1920 +: 64]),
     .xout_tag    (xout_tag[240 +: 8]),
-    .arr_valid   (arr_valid[30]),
-    .arr_src     (arr_src[90 +: 3]),
+    .arr_hot     (arr_hot[240 +: 8]),
     .arr_seq     (arr_seq[120 +: 4]),
     .arr_eslot   (arr_eslot[30]),
     .ren         (egress_ren[27]),
@@ -1382,7 +1593,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[30]),
+    .bist_any    (bist_any[30])
   );
 
   egress_bank #(
@@ -1394,8 +1607,7 @@ module xbar_slice #(
     .xout_sop    (xout_sop[31]),
     .xout_data   (xout_data[1984 +: 64]),
     .xout_tag    (xout_tag[248 +: 8]),
-    .arr_valid   (arr_valid[31]),
-    .arr_src     (arr_src[93 +: 3]),
+    .arr_hot     (arr_hot[248 +: 8]),
     .arr_seq     (arr_seq[124 +: 4]),
     .arr_eslot   (arr_eslot[31]),
     .ren         (egress_ren[31]),
@@ -1406,7 +1618,9 @@ module xbar_slice #(
     .bist_waddr  (bist_waddr),
     .bist_wdata  (bist_wdata),
     .bist_ren    (bist_ren),
-    .bist_raddr  (bist_raddr)
+    .bist_raddr  (bist_raddr),
+    .bist_ones   (bist_ones[31]),
+    .bist_any    (bist_any[31])
   );
 
   // egress ports
@@ -1419,8 +1633,7 @@ module xbar_slice #(
     .out_sop        (out_sop[0]),
     .out_data       (out_data[0 +: 64]),
     .out_ready      (out_ready[0]),
-    .arr_valid      ({arr_valid[24], arr_valid[16], arr_valid[8], arr_valid[0]}),
-    .arr_src        ({arr_src[72 +: 3], arr_src[48 +: 3], arr_src[24 +: 3], arr_src[0 +: 3]}),
+    .arr_hot        ({arr_hot[192 +: 8], arr_hot[128 +: 8], arr_hot[64 +: 8], arr_hot[0 +: 8]}),
     .arr_seq        ({arr_seq[96 +: 4], arr_seq[64 +: 4], arr_seq[32 +: 4], arr_seq[0 +: 4]}),
     .arr_eslot      ({arr_eslot[24], arr_eslot[16], arr_eslot[8], arr_eslot[0]}),
     .ren            (egress_ren[0 +: 4]),
@@ -1446,8 +1659,7 @@ module xbar_slice #(
     .out_sop        (out_sop[1]),
     .out_data       (out_data[64 +: 64]),
     .out_ready      (out_ready[1]),
-    .arr_valid      ({arr_valid[25], arr_valid[17], arr_valid[9], arr_valid[1]}),
-    .arr_src        ({arr_src[75 +: 3], arr_src[51 +: 3], arr_src[27 +: 3], arr_src[3 +: 3]}),
+    .arr_hot        ({arr_hot[200 +: 8], arr_hot[136 +: 8], arr_hot[72 +: 8], arr_hot[8 +: 8]}),
     .arr_seq        ({arr_seq[100 +: 4], arr_seq[68 +: 4], arr_seq[36 +: 4], arr_seq[4 +: 4]}),
     .arr_eslot      ({arr_eslot[25], arr_eslot[17], arr_eslot[9], arr_eslot[1]}),
     .ren            (egress_ren[4 +: 4]),
@@ -1473,8 +1685,7 @@ module xbar_slice #(
     .out_sop        (out_sop[2]),
     .out_data       (out_data[128 +: 64]),
     .out_ready      (out_ready[2]),
-    .arr_valid      ({arr_valid[26], arr_valid[18], arr_valid[10], arr_valid[2]}),
-    .arr_src        ({arr_src[78 +: 3], arr_src[54 +: 3], arr_src[30 +: 3], arr_src[6 +: 3]}),
+    .arr_hot        ({arr_hot[208 +: 8], arr_hot[144 +: 8], arr_hot[80 +: 8], arr_hot[16 +: 8]}),
     .arr_seq        ({arr_seq[104 +: 4], arr_seq[72 +: 4], arr_seq[40 +: 4], arr_seq[8 +: 4]}),
     .arr_eslot      ({arr_eslot[26], arr_eslot[18], arr_eslot[10], arr_eslot[2]}),
     .ren            (egress_ren[8 +: 4]),
@@ -1500,8 +1711,7 @@ module xbar_slice #(
     .out_sop        (out_sop[3]),
     .out_data       (out_data[192 +: 64]),
     .out_ready      (out_ready[3]),
-    .arr_valid      ({arr_valid[27], arr_valid[19], arr_valid[11], arr_valid[3]}),
-    .arr_src        ({arr_src[81 +: 3], arr_src[57 +: 3], arr_src[33 +: 3], arr_src[9 +: 3]}),
+    .arr_hot        ({arr_hot[216 +: 8], arr_hot[152 +: 8], arr_hot[88 +: 8], arr_hot[24 +: 8]}),
     .arr_seq        ({arr_seq[108 +: 4], arr_seq[76 +: 4], arr_seq[44 +: 4], arr_seq[12 +: 4]}),
     .arr_eslot      ({arr_eslot[27], arr_eslot[19], arr_eslot[11], arr_eslot[3]}),
     .ren            (egress_ren[12 +: 4]),
@@ -1527,8 +1737,7 @@ module xbar_slice #(
     .out_sop        (out_sop[4]),
     .out_data       (out_data[256 +: 64]),
     .out_ready      (out_ready[4]),
-    .arr_valid      ({arr_valid[28], arr_valid[20], arr_valid[12], arr_valid[4]}),
-    .arr_src        ({arr_src[84 +: 3], arr_src[60 +: 3], arr_src[36 +: 3], arr_src[12 +: 3]}),
+    .arr_hot        ({arr_hot[224 +: 8], arr_hot[160 +: 8], arr_hot[96 +: 8], arr_hot[32 +: 8]}),
     .arr_seq        ({arr_seq[112 +: 4], arr_seq[80 +: 4], arr_seq[48 +: 4], arr_seq[16 +: 4]}),
     .arr_eslot      ({arr_eslot[28], arr_eslot[20], arr_eslot[12], arr_eslot[4]}),
     .ren            (egress_ren[16 +: 4]),
@@ -1554,8 +1763,7 @@ module xbar_slice #(
     .out_sop        (out_sop[5]),
     .out_data       (out_data[320 +: 64]),
     .out_ready      (out_ready[5]),
-    .arr_valid      ({arr_valid[29], arr_valid[21], arr_valid[13], arr_valid[5]}),
-    .arr_src        ({arr_src[87 +: 3], arr_src[63 +: 3], arr_src[39 +: 3], arr_src[15 +: 3]}),
+    .arr_hot        ({arr_hot[232 +: 8], arr_hot[168 +: 8], arr_hot[104 +: 8], arr_hot[40 +: 8]}),
     .arr_seq        ({arr_seq[116 +: 4], arr_seq[84 +: 4], arr_seq[52 +: 4], arr_seq[20 +: 4]}),
     .arr_eslot      ({arr_eslot[29], arr_eslot[21], arr_eslot[13], arr_eslot[5]}),
     .ren            (egress_ren[20 +: 4]),
@@ -1581,8 +1789,7 @@ module xbar_slice #(
     .out_sop        (out_sop[6]),
     .out_data       (out_data[384 +: 64]),
     .out_ready      (out_ready[6]),
-    .arr_valid      ({arr_valid[30], arr_valid[22], arr_valid[14], arr_valid[6]}),
-    .arr_src        ({arr_src[90 +: 3], arr_src[66 +: 3], arr_src[42 +: 3], arr_src[18 +: 3]}),
+    .arr_hot        ({arr_hot[240 +: 8], arr_hot[176 +: 8], arr_hot[112 +: 8], arr_hot[48 +: 8]}),
     .arr_seq        ({arr_seq[120 +: 4], arr_seq[88 +: 4], arr_seq[56 +: 4], arr_seq[24 +: 4]}),
     .arr_eslot      ({arr_eslot[30], arr_eslot[22], arr_eslot[14], arr_eslot[6]}),
     .ren            (egress_ren[24 +: 4]),
@@ -1608,8 +1815,7 @@ module xbar_slice #(
     .out_sop        (out_sop[7]),
     .out_data       (out_data[448 +: 64]),
     .out_ready      (out_ready[7]),
-    .arr_valid      ({arr_valid[31], arr_valid[23], arr_valid[15], arr_valid[7]}),
-    .arr_src        ({arr_src[93 +: 3], arr_src[69 +: 3], arr_src[45 +: 3], arr_src[21 +: 3]}),
+    .arr_hot        ({arr_hot[248 +: 8], arr_hot[184 +: 8], arr_hot[120 +: 8], arr_hot[56 +: 8]}),
     .arr_seq        ({arr_seq[124 +: 4], arr_seq[92 +: 4], arr_seq[60 +: 4], arr_seq[28 +: 4]}),
     .arr_eslot      ({arr_eslot[31], arr_eslot[23], arr_eslot[15], arr_eslot[7]}),
     .ren            (egress_ren[28 +: 4]),
@@ -1692,6 +1898,14 @@ module xbar_slice #(
     .st_fail_egress (st_fail_egress)
   );
 
+  // Each egress bank reduces its own test read data, and the engine sees a word
+  // that compares the same way: all ones only if the bank read all ones.
+  generate
+    for (b = 0; b < 32; b = b + 1) begin : gen_bist_rdata
+      assign bist_rdata[b * 64 +: 64] = {bist_any[b], {63{bist_ones[b]}}};
+    end
+  endgenerate
+
   mbist_engine #(
     .BANKS     (32),
     .ADDR_BITS (ADDR_BITS)
@@ -1707,7 +1921,7 @@ module xbar_slice #(
     .bist_wdata (bist_wdata),
     .bist_ren   (bist_ren),
     .bist_raddr (bist_raddr),
-    .bist_rdata (bank_rdata)
+    .bist_rdata (bist_rdata)
   );
 
 endmodule

@@ -1,0 +1,35 @@
+module credit_stage (
+  input         clk,
+  input         rst_n,
+  input  [7:0]  in_valid,
+  input  [23:0] in_src,
+  output [7:0]  out_valid,
+  output [23:0] out_src
+);
+
+  // the synchronized reset is registered once more next to this unit's flops
+  reg         local_rst_n;
+
+  always @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  reg  [7:0]  valid_q;
+  reg  [23:0] src_q;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
+      valid_q <= 8'd0;
+    end else begin
+      valid_q <= in_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    src_q <= in_src;
+  end
+
+  assign out_valid = valid_q;
+  assign out_src = src_q;
+
+endmodule
