@@ -27,8 +27,9 @@ column names the run that covers it.
      - high
      - A rotating pointer for each (port, output) breaks ties among the eligible
        planes of lowest occupancy.
-     - ``test=workload`` (plane shares), model/messages.m (two inputs to one
-       output)
+     - ``test=workload`` (plane shares), ``test=latency`` (four cells of each
+       flow in an idle slice, one on each plane), model/messages.m (two inputs
+       to one output)
    * - R2
      - Sequence number and credits were taken at beat 0. A cell cut short by an
        early ``sop`` was dropped after taking them, its flow waited for that
@@ -37,7 +38,8 @@ column names the run that covers it.
      - high
      - Commit in the cycle the eighth beat is accepted. Beats past the eighth
        without ``sop`` are discarded and counted apart from runts.
-     - ``test=framing``, model/messages.m (discards)
+     - ``test=framing``, model/messages.m (discards, runts and extra beats),
+       model/select_pipeline.m (commit only after the last beat)
    * - R3
      - With all planes disabled, or one ``out<j>_ready`` held low, blocked data
        filled the two-cell buffers and ``in*_ready`` stayed low. No
@@ -57,8 +59,8 @@ column names the run that covers it.
      - New floorplan. No plane sits under the notch, a hub there holds the
        ports, configuration and test, and a spine carries two bank rows with
        routes on M6 over them.
-     - placement runs (overflow map and macro legality of the first placed top),
-       floorplan check script
+     - first placement and slice floorplan rework runs (overflow map and
+       macro legality of the placed top), floorplan check
    * - R5
      - The IR split gave the top 1.8%. With the bumps of one rail 100 um apart
        along a row and the banks alone at 1.46 W/mm2, a grid like the stock one
@@ -66,7 +68,8 @@ column names the run that covers it.
      - medium
      - Split of 2.0% for the top and 0.4% for the plane, M8 and M9 as wide
        meshes tied to every bump, and an IR estimate on the first floorplan.
-     - IR estimate in the first placement run, ``signoff`` ``ir`` at both levels
+     - IR estimate of the first placement run, ``signoff`` ``ir`` at both
+       levels
    * - R6
      - A core reset during MBIST left the request from ``tck`` half done. The
        held request started the test again after the reset, or the aborted test
@@ -96,7 +99,7 @@ column names the run that covers it.
      - The latency table counted 7 cycles to receive beats 1 to 7, which take
        about 9 cycles at 50 bits per cycle.
      - medium
-     - Table corrected to 26 to 34 cycles, 8 below the limit.
+     - Table corrected to count 9 cycles for beats 1 to 7.
      - ``test=latency`` (``latency_cycles``)
    * - R10
      - Cells grow 8 to 24% from the scan netlist to the routed design, so a
@@ -105,16 +108,16 @@ column names the run that covers it.
      - medium
      - Plane sized from routed area (about 11,100 um2), top counted by cell type
        at the first synthesis.
-     - first synthesis of both levels (area by cell type), placement runs,
-       floorplan check script (plane utilization)
+     - first synthesis run (area by cell type), first placement and slice
+       floorplan rework runs, floorplan check (plane utilization)
    * - R11
      - A window of 5 to 7 gave a fractional number of egress slots per plane
        (W/4).
      - low
      - ceil(W/4) slots per flow and plane, and at most W cells of a flow in
        flight.
-     - ``test=workload`` at W = 4 and at the chosen W, model/messages.m (windows
-       2 and 3)
+     - ``test=workload`` at W = 4, model/messages.m (windows 2 and 3),
+       model/select_pipeline.m (two egress slots per flow and plane)
    * - C1
      - The request crossed from ``tck`` as a toggle. A TAP reset cleared the
        toggle register, so it started a run when the register held 1 and did not
@@ -139,13 +142,14 @@ column names the run that covers it.
      - high
      - The test starts only when all ports are closed to new commits and the
        crosspoint and egress slot credits of all ports are at rest.
-     - ``test=mbist``
+     - ``test=mbist`` (cells committed before the close and delivered in the
+       drain), ``test=mbist_stall``
    * - C4
      - The head-of-line limit discarded cells waiting in the closed ports during
        a long drain or test, which MBIST promises to keep.
      - medium
      - The head timers hold their counts while MBIST holds the ports closed.
-     - ``test=mbist``
+     - ``test=mbist`` (cells that wait out the test under a short limit)
 
 The reviewers also checked the following and found no fault: the bank rotation
 and its addressing, a read never overtaking its write, the reuse of crosspoint

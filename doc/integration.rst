@@ -121,8 +121,8 @@ A run takes these steps:
 #. Reset the TAP and take it to Run-Test/Idle. A DR scan of 32 bits returns the
    IDCODE 32'h1CA4D001.
 #. IR scan of 4'h8 (MBIST_CTRL).
-#. DR scan of 1 bit with ``tdi`` 1. The start level rises at Update-DR. The bit
-   shifted out is the previous level, 0.
+#. DR scan of 1 bit with ``tdi`` 1. The start level rises on the edge that
+   leaves Update-DR. The bit shifted out is the previous level, 0.
 #. IR scan of 4'h9 (MBIST_STATUS). The start level holds.
 #. DR scans of 69 bits, repeated until bit 1 (done) or bit 4 (aborted) is 1. Any
    number of ``tck`` cycles may pass in Run-Test/Idle between scans. The drain

@@ -87,7 +87,12 @@ Transfers
 
 A beat is transferred at a rising edge of ``clk`` at which ``valid`` and
 ``ready`` are both high. The source may leave gaps between the beats of a cell.
-``in<i>_ready`` depends only on the state of the slice, not on ``in<i>_valid``.
+``in<i>_ready`` is a register, gated with the synchronized reset, and does not
+depend combinationally on ``in<i>_valid``. It is high while the buffer slot to
+be filled is free. A slot freed by a discard or by a move to the request
+register opens the port one cycle later than a slot freed by dispatch. When
+MBIST closes the ports, ``in<i>_ready`` follows one cycle late, so a beat 0
+accepted in that cycle starts a cell that is received up to its eighth beat.
 
 ``out<j>_valid``, ``out<j>_sop`` and ``out<j>_data`` are registered and do not
 depend combinationally on ``out<j>_ready``. While ``out<j>_valid`` is high and
@@ -95,9 +100,10 @@ depend combinationally on ``out<j>_ready``. While ``out<j>_valid`` is high and
 of one cell on ``out<j>`` are never interleaved with the beats of another cell.
 
 ``in<i>_ready`` and ``out<j>_valid`` are 0 while the core is in reset, from the
-cycle in which ``rst_n`` is asserted. The synchronized reset is released at the
-second rising edge of ``clk`` after ``rst_n`` goes high, and ``in<i>_ready``
-rises one cycle later.
+cycle in which ``rst_n`` is asserted, because both are gated with the
+synchronized reset. The synchronized reset is released at the second rising
+edge of ``clk`` after ``rst_n`` goes high, and ``in<i>_ready`` rises on all
+ports at the third.
 
 Cells
 -----
@@ -178,19 +184,31 @@ beat       bits      response field
 2 to 7     all       0
 =========  ========  =========================================================
 
-For a read, [31:0] of the response is the value of the register in the cycle in
-which the request is served. For a write it is the written value, cut to the
-width of the register, for a RW register, 0 for a counter and the unchanged
-value for a RO register. A write takes effect in the cycle after the request is
-served.
+A request is served in the execute cycle of the configuration unit
+(*Cardamom-XBAR specification*, section Configuration unit). For a read, [31:0]
+of the response is the value of the register in that cycle. For a write it is
+the following:
+
+=============  ===============================================================
+register       [31:0] of the response to a write
+=============  ===============================================================
+RW             the written value, cut to the width of the register
+CNT            0
+RO             the current value, which the write leaves unchanged
+unmapped       0
+=============  ===============================================================
+
+A write takes effect at the end of the execute cycle and is seen from the next
+cycle.
 
 The complete request moves from the head of the ingress buffer into the port's
 request register in one cycle when that register is free. The configuration unit
 serves the request registers round robin, starting after the port served last,
 at most one request per cycle. After reset the search starts at port 0. It skips
-a port whose response slot still holds a response that has not left the port.
-The response is sent at the next cell boundary of its egress port, ahead of
-data.
+a port whose response slot is full or whose previous response is still on its
+way to the slot. The slot is free again once the last beat of its response has
+entered the egress read path. The response is sent at the next cell boundary of
+its egress port, ahead of data.
 
 Register map
 ------------
@@ -228,10 +246,13 @@ described under MBIST status below.
 Counters
 ~~~~~~~~
 
-The counters are 16 bits wide and wrap from 16'hFFFF to 0. A read returns the
-value before the events of the cycle in which it is served. A clear and events
-in the same cycle leave the number of those events. A counter has at most one
-event per cycle, except ``PLANE_CELLS``, which can have up to eight.
+The counters are 16 bits wide and wrap from 16'hFFFF to 0. A read does not
+clear a counter. An event reaches its counter one cycle after it occurs at the
+port, and a commit reaches ``PLANE_CELLS`` two cycles after. A read returns the
+value before the events that reach the counter in the cycle in which it is
+served. A clear and events that reach the counter in the same cycle leave the
+number of those events. A counter has at most one event per cycle, except
+``PLANE_CELLS``, which can have up to eight.
 
 =========================  ====================================================
 counter                    counts
@@ -253,23 +274,27 @@ Configuration requests and responses are not counted in ``CELLS_IN``,
 Head-of-line limit
 ~~~~~~~~~~~~~~~~~~
 
-The head timer of an ingress port counts the cycles in which the complete cell
-at the head of the buffer has waited. It starts from 0 for each new head cell.
-When the count exceeds ``HOL_LIMIT``, the cell is discarded. A cell thus waits
-at most ``HOL_LIMIT`` + 1 cycles. A cell that can commit or move to the request
-register in a cycle does so, and the discard applies only to a cell that cannot.
-A new ``HOL_LIMIT`` applies to a running timer from the cycle after the write.
-The timer holds its count while the port is closed for MBIST.
+The head timer of an ingress port counts every cycle in which the complete cell
+at the head of the buffer waits, whether for an eligible plane, for the
+dispatcher or, for a configuration request, for the request register. It starts
+from 0 for each new head cell. A cell that has waited ``HOL_LIMIT`` + 1 cycles
+is discarded in its next waiting cycle. A cell that can commit or move to the
+request register in a cycle does so, and the discard applies only to a cell
+that cannot. A new ``HOL_LIMIT`` applies to a running timer from its next
+waiting cycle. The timer holds its count while the port is closed for MBIST,
+and no cell is discarded by the limit then.
 
 TAP
 ---
 
 The TAP follows the IEEE 1149.1 state machine. ``tms`` and ``tdi`` are sampled
-on the rising edge of ``tck`` and ``tdo`` changes on the falling edge. All
-registers shift from ``tdi`` toward ``tdo`` with bit 0 leaving first. The
-instruction register is 4 bits and captures 4'b0101. A TAP reset, by ``trst_n``
-or by the state Test-Logic-Reset, selects IDCODE and clears the MBIST start
-level.
+on the rising edge of ``tck``. ``tdo`` is registered on the falling edge. It
+is 0 after ``trst_n`` and outside Shift-IR and Shift-DR. All registers shift
+from ``tdi`` toward ``tdo`` with bit 0 leaving first. The instruction register
+is 4 bits and captures 4'b0101, so ``tdo`` shows 1, 0, 1, 0. The instruction
+and the MBIST start level are updated on the rising edge of ``tck`` that leaves
+Update-IR and Update-DR. A TAP reset, by ``trst_n`` or by the state
+Test-Logic-Reset, selects IDCODE and clears the MBIST start level.
 
 ===========  ================  ===================  =======  ===================
 instruction  name              data register        length   capture
@@ -283,9 +308,12 @@ instruction  name              data register        length   capture
 others       BYPASS            BYPASS               1        0
 ===========  ================  ===================  =======  ===================
 
-The slice has no boundary register. MBIST_CTRL takes the shifted bit as the new
-start level in Update-DR, and the level holds while other instructions are
-selected. MBIST_STATUS is read only. Bits shifted into it are ignored.
+The slice has no boundary register. MBIST_CTRL captures the current start level
+and takes the shifted bit as the new level, which holds while other
+instructions are selected. MBIST_STATUS is read only. Bits shifted into it are
+ignored. Starting from Run-Test/Idle, an IR scan takes 10 ``tck`` cycles and a
+DR scan of n bits takes n + 5 (*Cardamom-XBAR integration notes*, section
+MBIST through the TAP).
 
 MBIST status
 ~~~~~~~~~~~~
@@ -293,22 +321,29 @@ MBIST status
 =========  ===================  ==============================================
 DR bits    field                source
 =========  ===================  ==============================================
-[0]        running              ``clk`` status, synchronized
-[1]        done                 ``clk`` status, synchronized
-[2]        fail                 held from the rise of done, 0 while done is 0
-[3]        timeout              held from the rise of done, 0 while done is 0
+[0]        running              ``clk`` status, two ``tck`` cycles after its
+                                synchronizer
+[1]        done                 ``clk`` status, one ``tck`` cycle after its
+                                synchronizer, and 0 while running reads 1
+[2]        fail                 taken at the rise of done, 0 unless done
+                                reads 1
+[3]        timeout              taken at the rise of done, 0 unless done
+                                reads 1
 [4]        aborted              sticky bit of the TAP
-[36:5]     plane fail map       bit 5 + 8p + b: plane p, bank b, held from
-                                the rise of done, 0 while done is 0
-[68:37]    egress fail map      bit 37 + 8p + j: egress bank (p, j), held
-                                from the rise of done, 0 while done is 0
+[36:5]     plane fail map       bit 5 + 8p + b: plane p, bank b, taken at the
+                                rise of done, 0 unless done reads 1
+[68:37]    egress fail map      bit 37 + 8p + j: egress bank (p, j), taken at
+                                the rise of done, 0 unless done reads 1
 =========  ===================  ==============================================
 
 The ``MBIST_STATUS`` register of the configuration map shows the ``clk`` side of
-the same bits, with an aborted bit that is set by an abort through the start
-level and cleared by a core reset. Running is high from the rise of the start
-level until the run ends, through the drain and the test. A run ends in one of
-four ways:
+bits 0 to 4 directly, and ``MBIST_FAIL_PLANE`` and ``MBIST_FAIL_EGRESS`` the
+maps. Running is 1 from the start of a run through the drain and the test,
+exactly while the ports are closed. A start clears done, fail, timeout, aborted
+and both maps, and they then hold until the next start. A core reset clears
+them all, so bit 4 of the register reads 0 after an abort by a core reset. The
+``clk`` side aborted bit is set by an abort through the start level, including
+one caused by a TAP reset. A run ends in one of four ways:
 
 ===========  =======  ====  =======  =======  ================================
 end          running  done  fail     timeout  aborted
@@ -319,13 +354,21 @@ timeout      0        1     0        1        0
 aborted      0        0     0        0        1
 ===========  =======  ====  =======  =======  ================================
 
-The fail bit is 1 when any bit of either fail map is 1. The status and maps hold
-until the next rise of the start level or a core reset. In the TAP, running and
-done are reported one ``tck`` cycle after their synchronizers. The sticky
-aborted bit is set when the synchronized running falls and is still low one
-``tck`` cycle later while the synchronized done is 0. It therefore also records
-an abort by a core reset, which clears the ``clk`` side. It is cleared by a TAP
-reset and by an Update-DR of MBIST_CTRL that raises the start level.
+The fail bit is 1 when any bit of either fail map is 1. After a timeout both
+maps are 0. In the TAP, running and done lag the ``clk`` side by up to about 5
+``tck`` cycles, and the other fields are taken once, at the synchronized rise
+of done.
+
+The TAP's sticky aborted bit is set two ``tck`` cycles after the synchronizer of
+running shows its fall, if the synchronizer of done still shows 0 then. The
+delay covers a normal end that reaches ``tck`` as a fall of running one cycle
+before the rise of done, and running is reported with the same delay, so it
+reads 0 only once done or aborted is valid. The sticky bit therefore also records an abort by a core reset, which
+clears the ``clk`` side. It is cleared by ``trst_n``, by the ``tck`` edge that
+enters Test-Logic-Reset and by an Update-DR of MBIST_CTRL that writes 1 while
+the start level is 0. An abort caused by ``trst_n`` is not recorded when
+``trst_n`` stays low until the synchronized running has fallen, about two
+``tck`` cycles. The register of the configuration map records it.
 
 Outcomes where requests meet
 ----------------------------
@@ -408,9 +451,11 @@ Outcomes where requests meet
        timeout and no test. After the run the ports reopen and traffic continues
        with no cell lost.
    * - The start level falls in the cycle the run completes
-     - The run ends either as done or as aborted. Both are correct.
+     - If the synchronized start level is low in the cycle in which the
+       engines finish or the drain times out, the run ends as aborted.
    * - A start level held high through a core reset
-     - No run starts after the reset. The start level must fall and rise again.
+     - No run starts after the reset, and a rise during the reset is ignored.
+       The start level must be written 0 and then 1.
    * - A TAP reset with no test running
      - The TAP selects IDCODE, the start level and the sticky aborted bit are
        cleared, and nothing changes in the ``clk`` domain. A finished run keeps
@@ -419,4 +464,5 @@ Outcomes where requests meet
      - The start level falls and the run is aborted as by a start written low.
        The ports reopen, the banks return to function and the ``clk`` side sets
        aborted. The TAP's sticky bit is set if it sees running fall after its
-       own reset has ended.
+       own reset has ended, which holds for a reset through ``tms`` and for a
+       short ``trst_n`` pulse.

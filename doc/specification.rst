@@ -47,12 +47,16 @@ instance                   module                 function
 ``u_ingress0`` to 7        ``ingress_port``       framing, buffer, commit,
                                                   dispatch
 (inside each ingress)      ``plane_select``       plane selection and credits
+``u_xport0`` to 7          ``transport_stage``    transport register of the
+                                                  broadcast bus of port i
 ``u_plane0`` to 3          ``xbar_plane``         crossbar plane
 ``u_bank0`` to 7 (plane)   ``xpoint_bank``        crosspoint bank, 128x64
 ``u_out0`` to 7 (plane)    ``plane_output``       output scheduling and read
 ``u_mbist`` (plane)        ``mbist_engine``       BIST of the plane's banks
 ``u_ebank_p<p>_o<j>``      ``egress_bank``        egress bank of plane p,
                                                   output j (32)
+``u_xcredit0`` to 3        ``credit_stage``       register of the crosspoint
+                                                  credits of plane p
 ``u_egress0`` to 7         ``egress_port``        reorder and output
 ``u_config``               ``config_unit``        registers and requests
 ``u_tap``                  ``tap_controller``     IEEE 1149.1 TAP
@@ -83,36 +87,37 @@ cell therefore holds no sequence number and no credit.
 The complete cell at the head of the buffer is handled as follows:
 
 * A configuration request moves to the port's request register in one cycle when
-  that register is free.
-* A data cell for an egress port whose ``PORT_ENABLE`` bit is 0 is discarded.
+  that register is free. It does so also while the port is closed for MBIST.
+* A data cell for an egress port whose ``PORT_ENABLE`` bit is 0 is discarded,
+  also while the port is closed for MBIST.
 * Any other data cell commits when a plane is eligible, the dispatcher is free
   and the port is not closed for MBIST.
 
-A commit selects the plane, stamps the sequence number, takes one crosspoint
-credit and reserves one egress slot. It can take place at the earliest in the
-cycle in which the eighth beat is accepted. The dispatcher then sends the eight
-beats on consecutive cycles over the port's broadcast bus, which carries data,
-``sop`` and the tag to all four planes with one valid for each plane. Two
-selections of one port do not meet in the pipeline, because a port commits at
-most one cell per 8 cycles.
+The head of the buffer and its header fields are registered, so a cell commits
+at the earliest in the cycle after its eighth beat is accepted. A commit selects
+the plane, stamps the sequence number, takes one crosspoint credit and reserves
+one egress slot, all in that one cycle. The dispatcher then sends the eight
+beats on consecutive cycles from its dispatch register over the port's
+broadcast bus, which carries data, ``sop`` and the tag to all four planes with
+one valid for each plane. The bus passes a transport register (``u_xport<i>``)
+placed midway between the hub and the planes. Two selections of one port do not
+meet in the pipeline, because a port commits at most one cell per 8 cycles.
 
 Each flow has a 4-bit sequence number at its ingress port. It starts at 0 and
 advances by one for each committed data cell. Configuration requests take none.
 
-A head timer counts the cycles in which the complete cell at the head has
-waited. When the count exceeds ``HOL_LIMIT``, the cell is discarded, whether it
-is data or a configuration request, and ``DISCARD_COUNT[i]`` counts it. The
-timer starts again from 0 for each new head cell and holds its count while the
-port is closed for MBIST. All discards take place before commit and leave no gap
-in the sequence of a flow.
+A head timer discards a complete cell that has waited too long at the head, by
+the rules of *Cardamom-XBAR interface*, section Head-of-line limit. The timer
+has 17 bits, so it cannot wrap before it reaches any ``HOL_LIMIT``. All discards
+take place before commit and leave no gap in the sequence of a flow.
 
 Plane selection
 ~~~~~~~~~~~~~~~
 
 Plane selection keeps two sets of credits in each ingress port i. For each plane
 p and output j it holds the occupancy of crosspoint (i, j) on plane p (0 to 2
-cells) and the free egress slots of flow (i, j) on plane p. Plane p is eligible
-for a cell to output j when all of the following hold:
+cells) and the reservations of the egress slots of flow (i, j) on plane p. Plane
+p is eligible for a cell to output j when all of the following hold:
 
 * ``PLANE_ENABLE[p]`` is 1.
 * The occupancy of crosspoint (i, j) on p is below 2.
@@ -123,15 +128,22 @@ Among the eligible planes the one with the lowest occupancy is taken. Ties go to
 the first eligible plane after the one chosen last for the same output, by a
 rotating pointer for each (port, output). The pointer keeps the per-flow spread
 of section 3.1 of the reference, and without it all ties would go to plane 0
-(*Cardamom-XBAR design review*, R1).
+(*Cardamom-XBAR design review*, R1). The pointers hold plane 3 after reset, so
+the first tie goes to plane 0, and a pointer moves only on a commit. A cell
+takes the lowest-numbered free egress slot of the chosen plane.
+
+The last condition needs a counter of the cells in flight only when W is not a
+multiple of 4 (W = 5 to 7). At W = 4 and W = 8 the egress slots alone hold a
+flow to W cells. The in-flight count falls when the egress slot credit is
+applied at the ingress port.
 
 The counters are read, compared and written in one cycle. The comparison uses
 the registered counter values. Returned credits are registered on arrival and
 applied in the same update as the selection. The next value of a counter is the
 current value plus the cell selected minus the credit returned. A credit that
 arrives at the port in cycle t is therefore seen by the comparison in cycle
-t + 2. The pointers start at plane 3 after reset, and the first tie goes to
-plane 0.
+t + 2. The flag ``credits_rest`` (all 32 crosspoint counters at 0 and all
+egress slots free) is registered as well.
 
 Credits return to the ingress ports over two sets of wires at the top.
 
@@ -144,11 +156,15 @@ Credits return to the ingress ports over two sets of wires at the top.
      - ingress port and input bit
    * - crosspoint (p, j)
      - plane p has read the last beat of the cell from its bank
-       (``xcredit_valid[j]``)
+       (``xcredit_valid[j]``), one cycle later through ``u_xcredit<p>``
      - port ``xcredit_src[3j+2:3j]``, bit 8p + j of ``xp_return``
    * - egress slot s of flow (i, j) on plane p
-     - the last beat of the cell has left ``out<j>``
+     - one cycle after the last beat of the cell has left ``out<j>``
      - port i, bit 2(4j + p) + s of ``eg_return``
+
+``xcredit_valid[j]`` is set in the cycle after the bank read of beat 7. With
+the credit register at the top and the arrival register, a crosspoint becomes
+eligible again four cycles after the bank read of the last beat of its cell.
 
 Plane
 ~~~~~
@@ -159,61 +175,114 @@ period, which leaves room for light logic only. The plane has no back-pressure,
 because the ingress holds the crosspoint credits.
 
 The crosspoint buffers hold 64 crosspoints of two cells each, 1,024 words of 64
-bits, in eight two-port banks of 128 words. The banks are shared by rotation. In
-cycle t, bank b is written by input (b - t) mod 8 and read by output
-(b - t) mod 8. Input i thus writes bank (i + t) mod 8 and output j reads bank
-(j + t) mod 8, and each bank takes one write and one read per cycle.
+bits, in eight two-port banks of 128 words. The banks are shared by rotation. A
+rotation counter is 0 in the first cycle after the plane's reset and advances
+by one each cycle. In the cycle in which it holds r, input i sends its beat to
+bank (i + r) mod 8 and output j sends its read request to bank (j + r) mod 8,
+so each bank takes one write and one read per cycle. Each bank wrapper
+registers the requests at the macro pins, which puts the write and the read one
+cycle later, and registers the read data. The read data pass a read rotator
+that runs three steps behind.
 
 A cell has the same address in all eight banks, {input[2:0], output[2:0],
-xslot}. The crosspoint slot xslot (0 or 1) is chosen by the plane at beat 0 from
-the free slots, and the two slots of a crosspoint are read in the order they
-were filled. If beat 0 was written to bank s, beat k is in bank (s + k) mod 8
-and bank s is kept in the slot's descriptor. A crosspoint counts a cell from its
-first beat.
+xslot}. Each input keeps a next-slot bit for each output and fills the two
+slots of a crosspoint alternately, starting with slot 0 after reset. The
+ingress keeps at most two cells in a crosspoint and its cells are read in the
+order they were written, so the slot taken is always free. If beat 0 was written
+to bank s, beat k is in bank (s + k) mod 8.
 
-Each output takes its next cell from the crosspoint with the longest queue among
-those of its column that hold a cell. Ties go to the lowest input after the
-input served last. The output starts reading the cell in the first cycle, at
-least one cycle after beat 0 was written, in which its rotation reaches bank s.
-This is 1 to 8 cycles after the write of beat 0. From then on the read of beat k
-follows the write of beat k by the same distance, so a read never overtakes its
-write. The one-cycle minimum avoids a read of an address in the cycle it is
-written, which the macro leaves undefined.
+At beat 0 the plane writes a descriptor for the cell to its output, with a
+valid bit, the start bank s and the tag. The descriptor is valid from beat 0
+until the output starts to read the cell, so the queue length of a crosspoint
+seen by the output is the number of its cells not yet started (0 to 2). The
+plane keeps no free or busy flag for a slot, which is reused only through the
+crosspoint credit.
 
-The read data pass a read rotator and the plane output register. The eight beats
-of a cell leave on ``xout`` on consecutive cycles with ``sop`` and the tag
-{src[2:0], seq[3:0], eslot} on beat 0. When the last beat has been read from its
-bank, the output returns a crosspoint credit on ``xcredit_valid[j]`` with the
-input on ``xcredit_src``. Both outputs are registered.
+An output chooses its next cell only while it is idle or in the last cycle of
+its read requests. It takes the crosspoint with the longest queue among those
+of its column that hold a cell, and ties go to the lowest input after the input
+served last (input 0 first after reset). The chosen cell then waits 0 to 7
+cycles until the rotation brings bank s to the output, and its eight read
+requests follow on consecutive cycles. An output therefore serves one cell
+every 9 to 16 cycles. A cell is chosen at the earliest in the cycle after its
+descriptor is written, so every bank read follows the write of the same beat by
+3 to 10 cycles. A read thus never overtakes its write and never meets the write
+of its address in one cycle, which the macro leaves undefined.
+
+The eight beats of a cell leave on ``xout`` on consecutive cycles with ``sop``
+and the tag {src[2:0], seq[3:0], eslot} on beat 0. Beat 0 of a cell from input
+i to output j leaves 8 + ((i - j - 3) mod 8) cycles after it arrived on ``xin``,
+8 to 15 cycles, when the output was idle. The stages are the input register,
+the descriptor write, the choice, the wait for the rotation, the read request,
+the bank pin register, the bank read, the read data register and the output
+register after the read rotator. ``xcredit_valid[j]`` returns the crosspoint
+credit with the input on ``xcredit_src`` in the cycle after the bank read of
+beat 7. Both outputs are registered.
+
+The top registers the plane's reset and ``mbist_run`` on their way to each
+plane, and the plane registers ``mbist_run`` again at its input, without reset.
+A plane therefore leaves reset one cycle after the synchronized reset, and its
+engine sees ``bist_run`` two cycles after the sequencer. ``mbist_done`` and
+``mbist_fail`` return to the sequencer through one register at the top.
 
 Egress
 ~~~~~~
 
-Egress bank (p, j) takes output j of plane p into an input register and writes
-beat k of a cell from source i at address {i, eslot, k}, where eslot is present
-only when ESLOTS is 2. It reports each beat 0 to egress port j with its source,
-sequence number and slot.
+Egress bank (p, j) takes output j of plane p into an input register next to
+the bank and writes beat k of a cell from source i at address {i, eslot, k},
+where eslot is present only when ESLOTS is 2. From the same register it reports
+each beat 0 to egress port j with its source, sequence number and slot.
 
 Egress port j keeps the next expected sequence number of each of its eight flows
 and, for each plane, source and slot, a present bit and the sequence number of
-the cell held there. It picks, round robin over the flows, a cell whose sequence
-number is the expected one and sends it as soon as its beat 0 is in the bank.
-When the last beat has left ``out<j>``, the present bit is cleared, the expected
-number advances, the egress slot credit returns to the ingress port and
+the cell held there. A registered match bit marks each held cell whose number
+is the expected one of its flow. The port picks one matching cell, round robin
+over the flows from the flow after the one picked last (flow 0 first after
+reset). At the pick the present bit is cleared and the expected number of the
+flow advances. The next cell is picked while the current one is read, so cells
+leave back to back.
+
+A picked cell is read from its bank one beat per cycle into a read register,
+which gives the route from the banks in the spine a cycle of its own, and then
+into the output register, with a skid register beside it. Four read credits,
+one for each place a beat can wait on that path (the bank's read data, the read
+register, the skid register and the output register), pace the reads, and a beat that leaves the
+port returns its credit in the next cycle. ``out<j>_ready`` thus drives only
+register enables. One cycle after the last beat of a data cell has left
+``out<j>``, the egress slot credit returns to the ingress port and
 ``CELLS_OUT[j]`` counts.
 
 Each egress port has a response slot of one cell for configuration responses.
-The response is sent at the next cell boundary, ahead of data.
+At each cell boundary a waiting response is read ahead of the next data cell.
+Its beats 0 and 1 come from the slot and beats 2 to 7 are 0. The slot is free
+again when the last beat of the response enters the read path. A response
+takes no egress slot credit and is not counted.
 
 Configuration unit
 ~~~~~~~~~~~~~~~~~~
 
 The configuration unit serves the eight request registers round robin, starting
-after the port served last, at most one request per cycle. It skips a port whose
-response slot is full, so a stalled egress port delays only the requests of its
-own port. A request that arrived on port i is answered on egress port i. A write
-takes effect in the cycle after the request is served. The register map and the
-request format are given in *Cardamom-XBAR interface*.
+after the port served last (port 0 first after reset), at most one request per
+cycle. Each request passes four stages:
+
+#. Choice. Among the ports with a request whose response slot is free, the next
+   one in round-robin order is chosen. The slot flags of the egress ports are
+   registered on arrival, and a port whose response is still in these stages
+   counts as full.
+#. Copy. Beats 0 and 1 of the request are copied and the register index is
+   decoded. The request register of the port is released at the end of this
+   cycle.
+#. Execute. The register is read, a write or a counter clear is made at the end
+   of the cycle, and the response is formed from the value read in this cycle.
+#. Deliver. The response register loads the response slot of the egress port
+   with the number of the ingress port.
+
+A stalled egress port therefore delays only the requests of its own port. The
+effect of a write is seen from the cycle after the execute cycle. Counter events
+reach the counters one cycle after they occur at a port, and two cycles after
+for ``PLANE_CELLS``, which adds the commits of all ports first. The register
+map, the request format and the response values are given in *Cardamom-XBAR
+interface*.
 
 Test units
 ~~~~~~~~~~
@@ -223,11 +292,21 @@ registers. The slice has no boundary register, because its ports are not package
 pins, and EXTEST and SAMPLE/PRELOAD select BYPASS.
 
 One MBIST engine in each plane tests the plane's eight banks, and one at the top
-tests the 32 egress banks. Each engine runs March C- (10N) over all words of its
-banks in parallel at the core clock, with the all-zero and the all-one data
-background and all write mask bits set. The sequencer closes the ports, waits
-for the drain, runs the engines and reports the result, as described under MBIST
-entry and exit below.
+tests the 32 egress banks. Each engine runs March C- over all words of its
+banks in parallel at the core clock: up w0, up r0 w1, up r1 w0, down r0 w1,
+down r1 w0, down r0. The backgrounds are the all-zero and the all-one word, and
+all write mask bits are set. Every address takes 8 cycles, a read, a write and
+a compare of the read data, so a full test takes 6,144 cycles for 128 words and
+3,072 cycles for 64.
+
+A rise of the engine's ``run`` starts a test and clears the fail bits. A fail
+bit collects every mismatch of its bank during the test. At the end the engine
+raises ``done`` and releases the banks. ``done`` and the fail bits hold until
+``run`` falls, which clears them. In the first cycle with ``run`` low the engine
+stops and returns the banks to function. The engine keeps its last copy of
+``run`` through a reset, so a level held through the reset does not start a
+test. The sequencer closes the ports, waits for the drain, runs the engines and
+reports the result, as described under MBIST entry and exit below.
 
 Latency
 -------
@@ -236,25 +315,29 @@ Latency is counted from the transfer of beat 0 at an ingress port to the
 transfer of beat 7 at the egress port, with no other traffic, the source at the
 lane rate and ``out<j>_ready`` high. The limit is 42 cycles.
 
-===================================================  =========
-stage                                                cycles
-===================================================  =========
-beats 1 to 7 received at 50 bits per cycle           9
-commit, buffer read into the dispatch register       1
-transport register in the spine                      1
-transport to the plane input register                1 to 2
-first write into the banks                           1
-wait for the output's rotation                       1 to 8
-bank read, read rotator, plane output register       2
-egress bank input register and write                 1
-reorder decision, bank read, read register, output   4
-beats 1 to 7 sent                                    7
-total                                                28 to 36
-===================================================  =========
+===========================================================  =========
+stage                                                        cycles
+===========================================================  =========
+beats 1 to 7 received at 50 bits per cycle                   9
+head of the buffer registered                                1
+commit, buffer read into the dispatch register               1
+transport register                                           1
+plane input register, descriptor write, choice               3
+wait for the output's rotation                               0 to 7
+read request, bank pin register, bank read, read register    4
+read rotator and plane output register                       1
+egress bank input register, match register                   2
+reorder pick, load of the cell to read                       2
+egress bank read, read register, output register             3
+beats 1 to 7 sent                                            7
+total                                                        34 to 41
+===========================================================  =========
 
-Beats 1 to 7 are 448 bits, which take 9 cycles at the lane rate. The 6 cycles
-left below the limit are kept for further transport registers that placement
-may call for. The testbench run ``test=latency`` reports the figure
+Beats 1 to 7 are 448 bits, which take 9 cycles at the lane rate when the PCS
+has no bits in hand at beat 0. The wait for the rotation is 7 cycles when i - j
+is 2 modulo 8. A source that holds a beat's bits in advance sends beats 1 to 7
+in 8 cycles, and the worst case is then 40 cycles. The source of the testbench
+run ``test=latency`` does so, and the run reports the figure
 ``latency_cycles``.
 
 Throughput
@@ -265,9 +348,10 @@ The target is one cell per 10.24 cycles on all eight ports at once, with all
 estimated saturation rate with uniform destinations is about 9.1 cycles per
 cell. The workload run (``test=workload``) first offers each port one cell per
 10.24 cycles for the power window (figures ``peak_start_ns`` and
-``peak_end_ns``), then offers cells back to back. It reports the mean cycles per
-accepted cell of the worst port (``cycles_per_cell``) and the share of cells
-carried by each plane, which must lie between 22% and 28%.
+``peak_end_ns``), then offers cells back to back. Over a window of 12,000
+cycles it reports the mean cycles per accepted cell of the worst port
+(``cycles_per_cell``) and the share of cells carried by each plane, which must
+lie between 21% and 29%.
 
 Size
 ----
@@ -458,9 +542,9 @@ setup uncertainty, hold uncertainty            28 ps, 8 ps
 
 Three signals cross between the clock domains, each through ``sync_cell``. The
 MBIST start level crosses from ``tck`` to ``clk``. The ``running`` and ``done``
-status bits cross back to ``tck``, and the other status bits and fail maps are
-held stable while ``done`` is high and taken in ``tck`` only when the
-synchronized ``done`` is 1.
+status bits cross back to ``tck``. The other status bits and the fail maps are
+held stable while ``done`` is high and are taken in ``tck`` once, at the rise of
+the synchronized ``done``.
 
 Full scan covers the ``clk`` domain. The TAP is not scanned. A plane has 8 scan
 chains and the top has 24 of its own, 56 at the slice. Chains are stitched by
@@ -491,35 +575,41 @@ flip-flops with an asynchronous clear. The ``clk`` flip-flops then use the
 synchronized reset synchronously, because the ASAP7 scan flip-flop has no
 asynchronous reset. ``trst_n`` resets the TAP alone, asynchronously.
 
+The synchronized reset goes directly to the configuration unit, the MBIST
+sequencer, the relay registers at the top and the ``in<i>_ready`` registers.
+Every other unit (ingress and egress ports, egress banks, transport and credit
+registers, planes) registers it once more next to its own flip-flops, so it
+enters and leaves reset one cycle later. The extra cycle is not seen at the
+ports, because no transfer takes place before ``in<i>_ready`` rises.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 When ``rst_n`` is asserted with ``trst_n`` high, the synchronized reset falls at
 once. The ``in<i>_ready`` and ``out<j>_valid`` outputs are gated with it and
 fall in the same cycle. No port takes or offers a transfer while the core is in
-reset. At the next rising edge of ``clk`` the ``clk`` flip-flops take their
+reset. Within two rising edges of ``clk`` the ``clk`` flip-flops take their
 reset values:
 
 * The ingress buffers, request registers, dispatchers, plane descriptors,
   reorder state and response slots are empty, and all cells in the slice are
   lost without being counted. A cell that was leaving on ``out<j>`` is cut
   short.
-* The credits are at rest, the sequence numbers and expected numbers are 0 and
-  the selection pointers are at their reset positions.
+* The credits are at rest, and the sequence numbers, expected numbers and plane
+  rotations are 0. The plane selection pointers hold plane 3, and the pointers
+  of the plane outputs, the egress ports and the configuration unit start their
+  next search at index 0.
 * The registers of the map have their reset values and the counters are 0.
 * A running MBIST test is aborted. The engines release the banks, the ports are
-  no longer closed and the ``clk`` side status is 0.
+  no longer closed and all ``clk`` side status is 0, aborted included.
 
 The SRAM contents are kept, but no state refers to them. The TAP keeps its
-state, including the MBIST start level. The MBIST sequencer loads its last-seen
-copy of the start level from the synchronizer during reset, so a start level
-held high through a core reset does not start a test. The TAP sets its sticky
-aborted bit when it sees ``running`` fall without ``done``.
-
-The synchronized reset is released at the second rising edge of ``clk`` after
-``rst_n`` goes high. ``in<i>_ready`` rises on all ports one cycle later, at the
-third rising edge, and a beat offered from the first cycle after the reset is
-accepted then.
+state, including the MBIST start level. The sequencer's copy of the
+synchronized start level and the engines' copies of ``run`` have no reset and
+keep following their inputs, so a level held high through a core reset does
+not start a test. The TAP sets its sticky aborted bit when it sees ``running``
+fall without ``done``. The release of the reset and the rise of
+``in<i>_ready`` are given in *Cardamom-XBAR interface*, section Transfers.
 
 TAP reset alone
 ~~~~~~~~~~~~~~~
@@ -536,52 +626,61 @@ After release it stays in Test-Logic-Reset until a rising edge of ``tck`` with
 MBIST entry and exit
 --------------------
 
-A test is started by a held level, the start bit of the TAP register MBIST_CTRL.
-The level crosses to ``clk`` through ``sync_cell``. A rise of the synchronized
-level starts a run and a low level aborts a run in progress.
+A test is started by a held level, the start bit of the TAP register MBIST_CTRL,
+and not by a toggle. A TAP reset clears the level, so it aborts a run in
+progress and can never start one (*Cardamom-XBAR design review*, C1). The level
+crosses to ``clk`` through ``sync_cell``. A rise of the synchronized level
+starts a run, and a low level aborts a run in progress. ``mbist_close`` rises 3
+to 4 ``clk`` cycles after the rising edge of ``tck`` that leaves Update-DR.
 
-#. **Close.** On the rise, the sequencer asserts ``mbist_close`` to all ingress
-   ports and raises ``running``. Done, fail, timeout, aborted and both fail maps
-   are cleared. Each port closes at its next cell boundary. A cell already
-   started is received up to its eighth beat, and ``in<i>_ready`` then stays
-   low. Cells waiting in the ingress buffers commit nothing. The head timers
-   hold their counts, and no waiting cell is discarded by the head-of-line
-   limit. A data cell for a disabled egress port is still discarded, because it
-   takes no credit. A configuration request already in a buffer is still served.
-#. **Drain.** The sequencer waits until all ports report ``port_idle`` (no
-   commit possible and the dispatcher idle) and ``credits_rest`` (all 32
+#. **Close.** On the rise, the sequencer raises ``mbist_close`` to all ingress
+   ports and ``running`` together, and the two stay equal until the run ends.
+   Done, fail, timeout, aborted and both fail maps are cleared. The ports see
+   ``mbist_close`` one cycle late, so a cell whose beat 0 is accepted in the
+   first cycle of the close is still received up to its eighth beat. Each port
+   closes at its next cell boundary, and ``in<i>_ready`` then stays low. Cells
+   waiting in the ingress buffers commit nothing. The head timers hold their
+   counts, and no waiting cell is discarded by the head-of-line limit. A data
+   cell for a disabled egress port is still discarded, because it takes no
+   credit, and a configuration request in a buffer still moves to the request
+   register and is served.
+#. **Drain.** The sequencer waits until all ports report ``port_idle``
+   (``mbist_close`` seen and the dispatcher idle) and ``credits_rest`` (all 32
    crosspoint counters at 0 and all egress slots free). This covers a cell from
-   its commit to its last beat on ``out<j>``. A drain that has not ended 8192
-   cycles after the ports were closed releases the ports and ends the run with
-   ``done`` and ``timeout`` set and no bank tested.
-#. **Test.** The sequencer raises ``bist_run`` to the four plane engines and to
-   the egress engine. When all engines report done, the sequencer latches the
-   fail bit and both maps, lowers ``bist_run``, which returns the banks to
-   function within a cycle, releases the ports and sets ``done``.
+   its commit to its last beat on ``out<j>``. The two flags may reach the
+   sequencer through up to two register stages, so they are trusted from the
+   fourth cycle of the drain, and a drain takes at least 4 cycles. A drain that
+   has not ended after 8192 cycles ends the run. The ports are then released,
+   having been closed for exactly 8192 cycles, and the run ends with ``done``
+   and ``timeout`` set, ``fail`` 0, empty fail maps and no bank tested.
+#. **Test.** The sequencer raises ``bist_run``. The egress engine sees it at
+   once and the plane engines two cycles later, through the relay registers.
+   When all engines report done, the sequencer takes the fail bit and both
+   maps, and in the same cycle lowers ``bist_run`` and ``mbist_close``, lowers
+   ``running`` and raises ``done``. The test takes about 6,150 cycles (5.8 us),
+   the 6,144 cycles of a plane engine and the relay registers.
 
 A run that completes or times out ends with ``running`` low and ``done`` high.
 The status and the maps hold until the next rise of the start level or a core
-reset. The start level must go low before a new run can start, and lowering it
+reset. A new run needs the start level written 0 and then 1, and lowering it
 after ``done`` changes nothing else. Because the banks held no cell when the
 test began, the credits are at rest when the ports are released and traffic
 resumes without a reset. Sequence numbers continue where they stopped.
 
 A run is aborted in three ways:
 
-* The start level falls during the drain or the test. ``bist_run`` falls, the
-  ports are released and ``aborted`` is set.
+* The synchronized start level is low during the drain or the test. This wins
+  over a completion or a timeout in the same cycle. ``bist_run`` and
+  ``mbist_close`` fall, ``running`` falls and ``aborted`` is set. The plane
+  engines return their banks to function three cycles later, before a cell
+  committed after the release can reach a bank.
 * A TAP reset clears the start level, with the same result.
-* A core reset resets the ``clk`` domain. The ``clk`` side status is then 0 and
-  the abort is recorded only by the TAP's sticky bit.
+* A core reset resets the ``clk`` domain. The ``clk`` side status is then 0,
+  ``MBIST_STATUS`` bit 4 included, and the abort is recorded only by the TAP's
+  sticky bit.
 
-The TAP sets its sticky aborted bit when the synchronized ``running`` falls
-while the synchronized ``done`` is 0. ``running`` and ``done`` cross through
-separate synchronizers, and a normal end can reach ``tck`` as a fall of
-``running`` one cycle before the rise of ``done``. The TAP therefore judges a
-fall of ``running`` one ``tck`` cycle later, and it reports ``running`` with the
-same delay, so that ``running`` reads 0 only once ``done`` or aborted is valid.
-The sticky bit is cleared by a TAP reset and when MBIST_CTRL raises the start
-level for a new run.
+The status seen through the TAP and its sticky aborted bit are described in
+*Cardamom-XBAR interface*, section MBIST status.
 
 Resequencing window
 -------------------
@@ -595,16 +694,19 @@ figure                             W = 4           W = 5 to 8
 =================================  ==============  ==============
 ESLOTS, slots per flow and plane   1               2
 cells of a flow in flight          at most 4       at most W
+in-flight counters                 none            W = 5 to 7 only
 egress bank                        64 words,       128 words,
                                    64x64 macro     128x64 macro
 egress bank address                {src, beat}     {src, eslot,
                                                    beat}
+egress engine test time (cycles)   3,072           6,144
 =================================  ==============  ==============
 
 The plane does not depend on W, because its tag always carries a 4-bit sequence
-number and a slot bit. A 4-bit number is enough, because at most W (8 or fewer)
-cells of a flow are in flight. At W = 4 a plane holds at most one cell of a
-flow. A crosspoint then holds at most one cell, and an eligible plane always has
+number and a slot bit. The egress matches sequence numbers exactly, which is
+unambiguous while the sequence space holds at least W numbers, so 4 bits serve
+every legal window. At W = 4 a plane holds at most one cell of a flow. A
+crosspoint then holds at most one cell, and an eligible plane always has
 occupancy 0. The second crosspoint slot and the lowest-occupancy rule act only
 at W above 4. W is set once, after the first synthesis, to the value that brings
 the cell count nearest the planned size.
@@ -613,25 +715,38 @@ Decisions forced by the protocol models
 ---------------------------------------
 
 The ordering and credit protocol (selection, crosspoint and egress credits,
-sequence numbers, reorder and discards) is model-checked in Murphi before its
-RTL is written. ``model/messages.m`` models the messages at two inputs, two
-planes and one output, with windows of 2 and 3. ``model/select_pipeline.m``
-models the selection pipeline cycle by cycle, with its counters and the
-registered credit returns. The following decisions are part of the protocol:
+sequence numbers, reorder and discards) is model-checked in Murphi.
+``model/messages.m`` models the messages at two inputs, two planes and one
+output, with windows of 2 and 3. ``model/select_pipeline.m`` models the
+selection pipeline cycle by cycle, with its counters and the registered credit
+returns. The following decisions are part of the protocol:
 
-* Selection, sequence number and both credits are committed in the cycle in
-  which the eighth beat is accepted, not at beat 0. A cell dropped by framing
-  takes nothing.
-* Discards (head-of-line limit, disabled egress port) happen only before commit,
-  so the egress does not wait for a sequence number that will not come.
+* Selection, sequence number and both credits are committed in one cycle, at
+  the earliest the cycle after the eighth beat is accepted, never at beat 0. A
+  runt or an extra beat takes nothing.
+* Discards (head-of-line limit, disabled egress port) happen only before commit.
+  A discarded cell takes no sequence number and no credit, so its flow has no
+  gap and the egress does not wait for a number that will not come. The
+  head-of-line timer runs whenever the complete head cell waits, for a plane,
+  for the dispatcher or for the request register, so a discard can take any
+  cell that has not committed.
 * The egress slot is reserved at commit and returned when the last beat has left
   ``out<j>``. At most W cells of a flow are in flight, so a cell in flight
-  always has a place in the egress and the egress cannot overflow.
+  always has a place in the egress and the egress cannot overflow. The
+  in-flight count falls when the egress slot credit is applied at the ingress.
 * A crosspoint counts a cell from its first beat and returns the credit when the
-  last beat has been read from the bank.
+  last beat has been read from the bank. A cell thus holds its crosspoint slot
+  and its egress slot at once, and each credit is counted on its own.
 * Selection compares registered counters. A returned credit is registered on
-  arrival and applied in the same update as a selection, and it is seen by the
-  comparison one cycle later.
+  arrival and applied in the same update as a selection. A selection and a
+  returned credit of one counter in one cycle leave it unchanged, and the
+  credit is seen by the comparison of the next cycle. The crosspoint credit
+  also passes the plane's output register and the credit register at the top.
+* The rotating pointer of each (port, output) resets to plane 3, so the first
+  tie after reset goes to plane 0, and it moves only on a commit. A cell takes
+  the lowest-numbered free egress slot of its plane.
+* With one egress slot per flow and plane (W = 4) a crosspoint never holds two
+  cells.
 * ``PORT_ENABLE`` and ``PLANE_ENABLE`` are sampled at commit. Committed cells
   are always delivered.
 * MBIST starts only when all ports are closed to new commits and all credits are
