@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, from the flow's
+placement parasitics. Hold, DRC and routing figures wait for the first routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow (tracks)
+     - DRC
+     - cells
+     - area (um2)
+   * - 01-first-synthesis
+     - 8b1a10b
+     - plane
+     - synthesis
+     - -112.5
+     - -865
+     - n/a
+     - n/a
+     - n/a
+     - 18,479
+     - 4,715
+   * - 01-first-synthesis
+     - 8b1a10b
+     - slice
+     - synthesis
+     - -283.0
+     - -155,528
+     - n/a
+     - n/a
+     - n/a
+     - 65,793
+     - 17,628
+   * - 02-first-placement
+     - 978b0be
+     - plane
+     - detailed placement
+     - 0 (+27.8)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 20,889
+     - 5,310
+   * - 02-first-placement
+     - 978b0be
+     - slice
+     - detailed placement
+     - -540.8
+     - -4,587,453
+     - n/a
+     - 225,154
+     - n/a
+     - 97,823
+     - 65,285
+   * - 03-slice-floorplan
+     - 8056c2e
+     - slice
+     - global route
+     - -521.3
+     - -83,138
+     - n/a
+     - 114,597
+     - n/a
+     - n/a
+     - n/a
+   * - 04-rtl-pipelining
+     - 02abddc
+     - slice
+     - detailed placement
+     - -338.1 (func)
+     - -59,449
+     - n/a
+     - n/a
+     - n/a
+     - 72,240 (synthesis)
+     - 18,699 (synthesis)
+   * - 04-rtl-pipelining
+     - 02abddc
+     - plane
+     - detailed placement
+     - +84.4 (func)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 18,532 (synthesis)
+     - 4,719 (synthesis)
+
+The function runs of the sign-off (bench, coverage, mutants) and the protocol
+models are recorded in 05-function-signoff and 06-protocol-models.
