@@ -18,6 +18,12 @@ sdc = ["constraints/plane_drivers.sdc", "constraints/plane.sdc"]
 name = "mbist"
 sdc = ["constraints/plane_drivers.sdc", "constraints/plane.sdc"]
 
+# the plane alone, for what the slice never makes it do: two cells in a crosspoint, resets of its own
+[[extra_bench]]
+top = "xbar_plane_tb"
+files = ["tb/xbar_plane_tb.sv"]
+plusargs = ["+test=traffic", "+test=longest", "+test=mbist", "+test=mbist_fault +ram_fault=ubank5", "+test=reset"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]

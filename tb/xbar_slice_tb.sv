@@ -594,10 +594,31 @@ module xbar_slice_tb;
     end
   endfunction
 
+  // the synchronized reset ends at the second rising edge after rst_n goes high, and
+  // in_ready rises at the third, so the fourth edge is the first to see it high
+  longint release_edge = -1;
+
+  function automatic void watch_release();
+    if (rst_n && !last_rst_n)
+      release_edge = cycle;
+    if (release_edge < 0)
+      return;
+    if (!rst_n)
+      release_edge = -1;
+    else if (cycle - release_edge < 3 && in_ready !== '0)
+      fail($sformatf("in_ready %b at rising edge %0d after rst_n went high, before the third", in_ready, cycle - release_edge));
+    else if (cycle - release_edge == 3) begin
+      if (in_ready !== '1)
+        fail($sformatf("in_ready %b after the third rising edge after rst_n went high", in_ready));
+      release_edge = -1;
+    end
+  endfunction
+
   always @(posedge clk) begin : bench_cycle
     cycle = cycle + 1;
     if (checks_on && !rst_n && in_ready !== '0)
       fail($sformatf("in_ready %b while in reset", in_ready));
+    watch_release();
     watch_outputs();
     drive_inputs();
     watch_close();
@@ -1273,8 +1294,13 @@ module xbar_slice_tb;
     if (worst > CELL_CYCLES_LIMIT)
       fail($sformatf("worst port takes %0.3f cycles a cell back to back, limit %0.2f", worst, CELL_CYCLES_LIMIT));
 
+    // the counters of every port pass 2048, so their bit 11 is read as well
+    wait_cycles(5000);
     quiesce(20000);
     check_counters();
+    for (int i = 0; i < PORTS; i++)
+      if (expect_cells_in[i] < 2048 || expect_cells_out[i] < 2048)
+        fail($sformatf("port %0d counted only %0d cells in and %0d out", i, expect_cells_in[i], expect_cells_out[i]));
     for (int p = 0; p < PLANES; p++) begin
       share = plane_sum > 0 ? 100.0 * plane_cells[p] / plane_sum : 0.0;
       $display("FIGURE plane%0d_share_pct %0.2f", p, share);
@@ -1614,6 +1640,9 @@ module xbar_slice_tb;
     config_all_ports_same_cycle();
     config_same_cycle(3, 1, 5, 1);
     config_same_cycle(6, 1, 5, 5);
+    config_same_cycle(5, 4, 6, 4);
+    config_same_cycle(6, 3, 7, 3);
+    config_same_cycle(7, 2, 6, 6);
     config_counters();
     config_slot_full();
     config_port_disable();
@@ -1843,10 +1872,37 @@ module xbar_slice_tb;
     wait_cycles(400);
   endtask
 
+  // an idle slice drains at once, so a start level lowered after a status scan falls in the test
+  task automatic abort_mbist_test();
+    logic [68:0] status;
+    logic [31:0] value;
+
+    quiesce(10000);
+    arm_close_watch();
+    mbist_set(1'b1);
+    wait_closed(3000);
+    mbist_status(status);
+    if (status[4:0] !== 5'b00001 || status[68:5] !== '0)
+      fail($sformatf("TAP status during the test: %s", status_text(status)));
+    mbist_set(1'b0);
+    wait_open(1000);
+    close_watch = 1'b0;
+    note($sformatf("test aborted %0d cycles after the ports closed", open_cycle - closed_cycle));
+    if (open_cycle - closed_cycle < 1000)
+      fail("the abort came too early to fall in the test");
+    cfg_read(5, REG_MBIST_STATUS, value);
+    if (value !== 32'h0000_0010)
+      fail($sformatf("MBIST_STATUS %h after an abort in the test, expected aborted alone", value));
+    mbist_status(status);
+    if (status[4:0] !== 5'b10000 || status[68:5] !== '0)
+      fail($sformatf("TAP status after an abort in the test: %s", status_text(status)));
+  endtask
+
   task automatic test_mbist();
     run_mbist(1'b0, 32'd0);
     // a second test after the start level went low
     run_mbist(1'b0, 32'd0);
+    abort_mbist_test();
   endtask
 
   // a stuck-at bit 0 in plane 2 bank 5: data words carry bit 0 set, so traffic stays intact
