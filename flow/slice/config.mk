@@ -61,9 +61,15 @@ export BUMPS = $(LEVEL_DIR)/bumps.csv
 export IR_MACRO_POWER = fakeregfile_64x64 1.2 xbar_plane 36
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export TOP_SUPPLY_LAYER = M9
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+
+# fences, in um: transport registers (width, height), the gap between an egress bank and its
+# test flags
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_groups.tcl
+export XPORT_FENCE = 10.8 7.02
+export BANK_FLAG_GAP = 1.62
