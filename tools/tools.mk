@@ -74,7 +74,10 @@ endef
 
 SCRIPTS = $(FLOW_HOME)/scripts
 FLOW = $(ROOT)/flow
-PLACE_SETTINGS = MACRO_PLACE_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS = MACRO_PLACE_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  GLOBAL_PLACEMENT_ARGS
+# fences of register groups, where a level has them
+FENCE_SETTINGS = PRE_GLOBAL_PLACE_TCL XPORT_FENCE BANK_FLAG_GAP
 
 # $(1) level, $(2) top, $(3) constraints
 define place_to_global
@@ -88,7 +91,7 @@ define place_to_global
 	$(call flow_stage,$(1),2_3_floorplan_tapcell,$(BUILD)/$(1)/stamps/2_2_floorplan_macro,$(SCRIPTS)/tapcell.tcl $(FLOW)/tapcell.tcl,MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH,$(3))
 	$(call flow_stage,$(1),2_4_floorplan_pdn,$(BUILD)/$(1)/stamps/2_3_floorplan_tapcell,$(SCRIPTS)/pdn.tcl $(FLOW)/$(1)/grid.tcl $(wildcard $(FLOW)/$(1)/bumps.csv),TOP_SUPPLY_LAYER,$(3),do-2_floorplan do-2_floorplan.sdc)
 	$(call flow_stage,$(1),3_1_place_gp_skip_io,$(BUILD)/$(1)/stamps/2_4_floorplan_pdn,$(SCRIPTS)/global_place_skip_io.tcl,,$(3),do-3_2_place_iop)
-	$(call flow_stage,$(1),3_3_place_gp,$(BUILD)/$(1)/stamps/3_1_place_gp_skip_io,$(SCRIPTS)/global_place.tcl $(FLOW)/scan_stitch.tcl,$(PLACE_SETTINGS) SCAN_PORT_BITS SCAN_PIN_EDGE SCAN_NO_CHAIN_END SCAN_EN_BUFFER SCAN_EN_FANOUT,$(3))
+	$(call flow_stage,$(1),3_3_place_gp,$(BUILD)/$(1)/stamps/3_1_place_gp_skip_io,$(SCRIPTS)/global_place.tcl $(FLOW)/scan_stitch.tcl $(wildcard $(FLOW)/$(1)/place_groups.tcl),$(PLACE_SETTINGS) $(if $(wildcard $(FLOW)/$(1)/place_groups.tcl),$(FENCE_SETTINGS)) SCAN_PORT_BITS SCAN_PIN_EDGE SCAN_NO_CHAIN_END SCAN_EN_BUFFER SCAN_EN_FANOUT,$(3))
 endef
 
 # $(1) level, $(2) top, $(3) constraints
