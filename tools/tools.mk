@@ -162,6 +162,10 @@ congestion-slice: place-slice
 	$(PNR_EXE) -exit -no_splash -threads $(THREADS) $(ROOT)/flow/congestion.tcl > $(BUILD)/slice/route/route.log 2>&1 \
 	  || { tail -20 $(BUILD)/slice/route/route.log; exit 1; }
 	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/slice/route/route.log
+	@mkdir -p $(BUILD)/slice/pictures
+	@python3 $(ROOT)/scripts/overflow_map.py $(BUILD)/slice/route/congestion.rpt \
+	  $(word 3,$(call config_value,slice,DIE_AREA)) $(lastword $(call config_value,slice,DIE_AREA)) \
+	  $(BUILD)/slice/pictures/overflow.png 2 $(wordlist 1,2,$(call config_value,slice,NOTCH))
 
 # pictures of the placed levels
 PLANE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
