@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := plane slice
 
-.PHONY: all ci test function early signoff bench
+.PHONY: all ci test function early signoff doc-pictures
 
 all: place-slice
 
@@ -34,3 +34,9 @@ test: ci
 signoff:
 	$(SIGNOFF) run signoff/plane.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_CORES)
+
+# the pictures in doc/pictures, copied from the layout pictures of the last placement
+doc-pictures: pictures-plane pictures-slice congestion-slice
+	cp build/plane/pictures/small.png doc/pictures/plane_placed.png
+	cp build/slice/pictures/small.png doc/pictures/slice_placed.png
+	cp build/slice/pictures/overflow.png doc/pictures/slice_overflow.png
