@@ -240,3 +240,28 @@ ci-flow: synth-plane
 	  $(PNR_EXE) -exit -no_splash $(TOOLS)/write_views.tcl > write_views.log 2>&1 \
 	  || { tail -20 write_views.log; exit 1; }
 	@test -s $(CI_DEF) && echo "ci-flow: wrote $(CI_DEF)"
+
+# setup slack of each placed level in func and mbist, by the constraints of the mode
+PLANE_TIMING_LIBS = $(call slow_libs,plane) $(LIB_DIR)/fakeregfile_128x64.lib
+SLICE_TIMING_LIBS = $(call slow_libs,slice) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib \
+  $(BUILD)/plane/views/xbar_plane_slow.lib
+
+# $(1) level, $(2) top, $(3) libraries, $(4) LEFs, $(5) mode
+define placed_timing
+	@mkdir -p $(BUILD)/$(1)/timing
+	@TIMING_LIBS="$(3)" TIMING_LEFS="$(4)" TIMING_DEF=$(BUILD)/$(1)/place/$(2).def TIMING_MODE=$(5) \
+	TIMING_SDC="$(ROOT)/constraints/$(1)_drivers.sdc $(ROOT)/constraints/$(1).sdc" \
+	TIMING_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	$(PICTURE_EXE) -no_splash -exit -threads $(THREADS) $(ROOT)/scripts/placed_timing.tcl \
+	  > $(BUILD)/$(1)/timing/$(5).txt 2>&1 || { tail -20 $(BUILD)/$(1)/timing/$(5).txt; exit 1; }
+	@grep '^mode' $(BUILD)/$(1)/timing/$(5).txt || { tail -20 $(BUILD)/$(1)/timing/$(5).txt; exit 1; }
+endef
+
+.PHONY: placed-timing-plane placed-timing-slice
+placed-timing-plane: place-plane
+	$(call placed_timing,plane,xbar_plane,$(PLANE_TIMING_LIBS),$(PLANE_LEFS),func)
+	$(call placed_timing,plane,xbar_plane,$(PLANE_TIMING_LIBS),$(PLANE_LEFS),mbist)
+
+placed-timing-slice: place-slice
+	$(call placed_timing,slice,xbar_slice,$(SLICE_TIMING_LIBS),$(SLICE_LEFS),func)
+	$(call placed_timing,slice,xbar_slice,$(SLICE_TIMING_LIBS),$(SLICE_LEFS),mbist)
