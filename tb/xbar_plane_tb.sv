@@ -5,6 +5,11 @@ module xbar_plane_tb;
   localparam int LANES = 8;
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int MBIST_LIMIT = 30000;
+  // 8 cycles for each of 128 words in 6 march elements, plus the plane's input register
+  // of mbist_run and the edge at which the bench sees done. the engine's own start and
+  // done registers are left open, so three more cycles are allowed.
+  localparam int MBIST_FIRST = 6 * 128 * 8 + 2;
+  localparam int MBIST_LAST = MBIST_FIRST + 3;
 
   real period_ns = 0.941;
   logic clk = 1'b0;
@@ -115,6 +120,8 @@ module xbar_plane_tb;
   int          credited [LANES][LANES];
   logic [7:0]  credit_last = '0;
   logic [23:0] credit_src_last = '0;
+  logic [63:0] tag_last = '0;
+  logic [511:0] data_last = '0;
 
   int           out_beat [LANES];
   logic [511:0] out_cell [LANES];
@@ -211,6 +218,9 @@ module xbar_plane_tb;
         end
       end else if (xout_valid[j] !== 1'b0)
         fail($sformatf("xout%0d_valid is %b", j, xout_valid[j]));
+      else if (xout_tag[8*j +: 8] !== tag_last[8*j +: 8] || xout_data[64*j +: 64] !== data_last[64*j +: 64])
+        fail($sformatf("xout%0d tag and data went from %h %h to %h %h with xout_valid low",
+                       j, tag_last[8*j +: 8], data_last[64*j +: 64], xout_tag[8*j +: 8], xout_data[64*j +: 64]));
       else if (out_beat[j] != 0) begin
         fail($sformatf("xout%0d: gap after beat %0d", j, out_beat[j] - 1));
         out_beat[j] = 0;
@@ -291,6 +301,8 @@ module xbar_plane_tb;
     end
     drive_inputs();
     reset_acted = in_reset && !rst_n;
+    tag_last = xout_tag;
+    data_last = xout_data;
   end
 
   task automatic wait_cycles(int count);
@@ -378,6 +390,8 @@ module xbar_plane_tb;
     note($sformatf("mbist_done after %0d cycles, fail %b", waited, mbist_fail));
     if (mbist_done !== 1'b1)
       fail($sformatf("mbist_done not high %0d cycles after mbist_run rose", MBIST_LIMIT));
+    else if (waited < MBIST_FIRST || waited > MBIST_LAST)
+      fail($sformatf("mbist_done rose %0d cycles after mbist_run, expected %0d to %0d", waited, MBIST_FIRST, MBIST_LAST));
     else if (mbist_fail !== expected)
       fail($sformatf("mbist_fail %b, expected %b", mbist_fail, expected));
     for (int k = 0; k < 300; k++) begin
