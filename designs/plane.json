@@ -29,6 +29,7 @@
       "rtl/clock_gate.v",
       "rtl/event_counter.v",
       "rtl/plane_select.v",
+      "rtl/ingress_input.v",
       "rtl/ingress_port.v",
       "rtl/egress_bank.v",
       "rtl/egress_port.v",

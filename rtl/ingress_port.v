@@ -85,17 +85,32 @@ module ingress_port #(
 
   wire [1023:0] rows;
 
-  // beat acceptance and buffer write
-  // in_valid and in_sop arrive late from the lane PCS, so each decision below
-  // is made for every value they can take and they select it at the end
-  wire        accept;
-  wire        tail_ready;
+  // input register at the pins
+  wire        ready_next;
+  wire        beat_valid;
+  wire        beat_sop;
+  wire [63:0] beat_data;
+
+  ingress_input u_input (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ready_next (ready_next),
+    .in_valid   (in_valid),
+    .in_sop     (in_sop),
+    .in_data    (in_data),
+    .in_ready   (in_ready),
+    .beat_valid (beat_valid),
+    .beat_sop   (beat_sop),
+    .beat_data  (beat_data)
+  );
+
+  // buffer write of the registered beat, which was accepted at the pins
+  wire        tail;
   wire        complete;
   wire [15:0] row_enable;
 
-  assign accept = in_valid & ready_q;
-  assign tail_ready = ready_q & in_cell & (beat_count == 3'd7);
-  assign complete = in_valid & !in_sop & tail_ready;
+  assign tail = in_cell & (beat_count == 3'd7);
+  assign complete = beat_valid & !beat_sop & tail;
 
   genvar k;
   generate
@@ -104,9 +119,9 @@ module ingress_port #(
       wire       row_on_sop;
       wire       row_on_beat;
       reg [63:0] beat_q;
-      assign row_on_sop = ready_q & ({fill_slot, 3'd0} == k);
-      assign row_on_beat = ready_q & in_cell & ({fill_slot, beat_count} == k);
-      assign row_enable[k] = in_valid & (in_sop ? row_on_sop : row_on_beat);
+      assign row_on_sop = ({fill_slot, 3'd0} == k);
+      assign row_on_beat = in_cell & ({fill_slot, beat_count} == k);
+      assign row_enable[k] = beat_valid & (beat_sop ? row_on_sop : row_on_beat);
       clock_gate u_cg (
         .clk         (clk),
         .enable      (row_enable[k]),
@@ -114,7 +129,7 @@ module ingress_port #(
         .gated_clk   (row_clk)
       );
       always @(posedge row_clk) begin
-        beat_q <= in_data;
+        beat_q <= beat_data;
       end
       assign rows[k * 64 +: 64] = beat_q;
     end
@@ -142,13 +157,13 @@ module ingress_port #(
       slot_dest1 <= 3'd0;
       slot_config1 <= 1'b0;
     end else begin
-      if (accept & in_sop & !fill_slot) begin
-        slot_dest0 <= in_data[2:0];
-        slot_config0 <= (in_data[63:60] == 4'h1);
+      if (beat_valid & beat_sop & !fill_slot) begin
+        slot_dest0 <= beat_data[2:0];
+        slot_config0 <= (beat_data[63:60] == 4'h1);
       end
-      if (accept & in_sop & fill_slot) begin
-        slot_dest1 <= in_data[2:0];
-        slot_config1 <= (in_data[63:60] == 4'h1);
+      if (beat_valid & beat_sop & fill_slot) begin
+        slot_dest1 <= beat_data[2:0];
+        slot_config1 <= (beat_data[63:60] == 4'h1);
       end
     end
   end
@@ -205,15 +220,13 @@ module ingress_port #(
   wire [1:0]  pending_base;
   wire [1:0]  pending_set;
   wire        head_slot_next;
-  wire        ready_idle;
-  wire        ready_start;
-  wire        ready_complete;
-  wire        ready_on_sop;
-  wire        ready_on_beat;
-  wire        in_cell_on_sop;
-  wire        in_cell_on_beat;
-  wire [2:0]  count_on_sop;
-  wire [2:0]  count_on_beat;
+  wire        in_cell_next;
+  wire [2:0]  count_next;
+  wire        fill_next;
+  wire        disp_ending;
+  wire [1:0]  free_soon;
+  wire        room_next;
+  wire        room_after;
 
   assign fill_mask = fill_slot ? 2'b10 : 2'b01;
   assign head_mask = head_slot ? 2'b10 : 2'b01;
@@ -228,16 +241,20 @@ module ingress_port #(
   assign pending_set = fill_mask & ~(advance ? head_mask : 2'b00);
   assign head_slot_next = advance ? !head_slot : head_slot;
 
-  // a slot freed by a discard or a move opens the port one cycle later
-  assign ready_idle = !busy_held[fill_slot] & (in_cell | !mbist_close);
-  assign ready_start = !busy_held[fill_slot];
-  assign ready_complete = !busy_held[!fill_slot] & !mbist_close;
-  assign ready_on_sop = ready_q ? ready_start : ready_idle;
-  assign ready_on_beat = tail_ready ? ready_complete : ready_idle;
-  assign in_cell_on_sop = ready_q | in_cell;
-  assign in_cell_on_beat = in_cell & !tail_ready;
-  assign count_on_sop = ready_q ? 3'd1 : beat_count;
-  assign count_on_beat = (ready_q & in_cell) ? beat_count + 3'd1 : beat_count;
+  // framing state after the registered beat
+  assign in_cell_next = beat_valid ? (beat_sop | (in_cell & !tail)) : in_cell;
+  assign count_next = !beat_valid ? beat_count : beat_sop ? 3'd1 : in_cell ? beat_count + 3'd1 : beat_count;
+  assign fill_next = complete ? !fill_slot : fill_slot;
+
+  // ready_q is set two cycles ahead of the buffer write, so it also keeps a
+  // place for the beat that may be taken at the pins in this cycle. only the
+  // end of a dispatch is foreseen, and a slot freed by a discard or a move
+  // opens the port two cycles after it
+  assign disp_ending = disp_active & (disp_beat[2:1] == 2'b11);
+  assign free_soon = ~busy | (disp_ending ? disp_mask : 2'b00);
+  assign room_next = in_cell_next | (free_soon[fill_next] & !mbist_close);
+  assign room_after = free_soon[!fill_next] & !mbist_close;
+  assign ready_next = room_next & !(ready_q & in_cell_next & (count_next == 3'd7) & !room_after);
 
   always @(posedge clk) begin
     if (!local_rst_n) begin
@@ -249,9 +266,9 @@ module ingress_port #(
       head_slot <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      in_cell <= in_valid ? (in_sop ? in_cell_on_sop : in_cell_on_beat) : in_cell;
-      fill_slot <= complete ? !fill_slot : fill_slot;
-      beat_count <= in_valid ? (in_sop ? count_on_sop : count_on_beat) : beat_count;
+      in_cell <= in_cell_next;
+      fill_slot <= fill_next;
+      beat_count <= count_next;
       busy <= busy_base | (complete ? busy_set : 2'b00);
       pending <= pending_base | (complete ? pending_set : 2'b00);
       head_slot <= head_slot_next;
@@ -259,13 +276,14 @@ module ingress_port #(
     end
   end
 
-  // ready_q takes the synchronized reset itself, so the port opens one cycle
-  // after the reset is released, while the state above leaves reset with it
+  // ready_q and its copy in u_input take the synchronized reset itself, so the
+  // port opens one cycle after the reset is released, while the state above
+  // leaves reset with it
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= in_valid ? (in_sop ? ready_on_sop : ready_on_beat) : ready_idle;
+      ready_q <= ready_next;
     end
   end
 
@@ -368,14 +386,13 @@ module ingress_port #(
       cnt_plane_q <= 4'd0;
     end else begin
       cnt_discard_q <= discard;
-      cnt_runt_q <= accept & in_sop & in_cell;
-      cnt_extra_q <= accept & !in_sop & !in_cell;
+      cnt_runt_q <= beat_valid & beat_sop & in_cell;
+      cnt_extra_q <= beat_valid & !beat_sop & !in_cell;
       cnt_cell_in_q <= commit;
       cnt_plane_q <= commit ? plane : 4'd0;
     end
   end
 
-  assign in_ready = ready_q & rst_n;
   assign bus_valid = bus_valid_q;
   assign bus_sop = bus_sop_q;
   assign bus_data = bus_data_q;
