@@ -80,7 +80,8 @@ The eight beats of a cell arrive on one input on consecutive cycles, with
 ``xin_valid`` high on each and ``sop`` on beat 0. The plane has no ready signal.
 The ingress ports keep at most two cells in each crosspoint of a plane by their
 credits. The eight beats of a cell leave an output on consecutive cycles, with
-``sop`` and the tag on beat 0.
+``sop`` and the tag on beat 0. While ``xout_valid`` is low, ``xout_data`` and
+``xout_tag`` hold their last values.
 
 Transfers
 ---------
@@ -88,11 +89,18 @@ Transfers
 A beat is transferred at a rising edge of ``clk`` at which ``valid`` and
 ``ready`` are both high. The source may leave gaps between the beats of a cell.
 ``in<i>_ready`` is a register, gated with the synchronized reset, and does not
-depend combinationally on ``in<i>_valid``. It is high while the buffer slot to
-be filled is free. A slot freed by a discard or by a move to the request
-register opens the port one cycle later than a slot freed by dispatch. When
-MBIST closes the ports, ``in<i>_ready`` follows one cycle late, so a beat 0
-accepted in that cycle starts a cell that is received up to its eighth beat.
+depend combinationally on ``in<i>_valid`` or ``in<i>_sop``. An accepted beat
+is written to the ingress buffer one cycle later, from an input register.
+``in<i>_ready`` is high when the next beat has a place in the buffer even if
+the beat taken in the current cycle is the eighth of its cell. When seven beats
+of a cell have been taken and the other buffer slot is still occupied,
+``in<i>_ready`` is therefore high only in every other cycle until the eighth
+beat is taken. A slot freed by dispatch opens the port in the cycle in which
+its last beat is read, and a slot freed by a discard or by a move to the
+request register opens it two cycles after the discard or the move. When MBIST
+closes the ports, ``in<i>_ready`` follows one cycle late, so a beat 0 accepted
+in that cycle starts a cell that is received up to its eighth beat, after a gap
+of one cycle in ``in<i>_ready``.
 
 ``out<j>_valid``, ``out<j>_sop`` and ``out<j>_data`` are registered and do not
 depend combinationally on ``out<j>_ready``. While ``out<j>_valid`` is high and

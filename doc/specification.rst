@@ -79,10 +79,12 @@ Ingress port
 Each ingress port stores whole cells in a buffer of two cells, 16 words of 64
 bits in flip-flops with one clock gate for each word row. The buffer is needed
 because the PCS delivers beats with gaps at 50 bits per cycle, while a plane
-takes the eight beats of a cell on consecutive cycles. The framing rules of
-*Cardamom-XBAR interface*, section Framing, are applied as the beats arrive.
-Nothing is committed before the eighth beat of a cell is accepted. A dropped
-cell therefore holds no sequence number and no credit.
+takes the eight beats of a cell on consecutive cycles. Every accepted beat is
+first held for one cycle in an input register at the pins, because most of the
+period of an ingress input is spent outside the slice. The framing rules of
+*Cardamom-XBAR interface*, section Framing, are then applied as the beats reach
+the buffer. Nothing is committed before the eighth beat of a cell is accepted.
+A dropped cell therefore holds no sequence number and no credit.
 
 The complete cell at the head of the buffer is handled as follows:
 
@@ -94,7 +96,7 @@ The complete cell at the head of the buffer is handled as follows:
   and the port is not closed for MBIST.
 
 The head of the buffer and its header fields are registered, so a cell commits
-at the earliest in the cycle after its eighth beat is accepted. A commit selects
+at the earliest two cycles after its eighth beat is accepted. A commit selects
 the plane, stamps the sequence number, takes one crosspoint credit and reserves
 one egress slot, all in that one cycle. The dispatcher then sends the eight
 beats on consecutive cycles from its dispatch register over the port's
@@ -319,6 +321,7 @@ lane rate and ``out<j>_ready`` high. The limit is 42 cycles.
 stage                                                        cycles
 ===========================================================  =========
 beats 1 to 7 received at 50 bits per cycle                   9
+ingress input register                                       1
 head of the buffer registered                                1
 commit, buffer read into the dispatch register               1
 transport register                                           1
@@ -330,13 +333,13 @@ egress bank input register, match register                   2
 reorder pick, load of the cell to read                       2
 egress bank read, read register, output register             3
 beats 1 to 7 sent                                            7
-total                                                        34 to 41
+total                                                        35 to 42
 ===========================================================  =========
 
 Beats 1 to 7 are 448 bits, which take 9 cycles at the lane rate when the PCS
 has no bits in hand at beat 0. The wait for the rotation is 7 cycles when i - j
 is 2 modulo 8. A source that holds a beat's bits in advance sends beats 1 to 7
-in 8 cycles, and the worst case is then 40 cycles. The source of the testbench
+in 8 cycles, and the worst case is then 41 cycles. The source of the testbench
 run ``test=latency`` does so, and the run reports the figure
 ``latency_cycles``.
 
@@ -388,22 +391,25 @@ First synthesis
 ~~~~~~~~~~~~~~~
 
 The outline is recomputed from the first synthesis at full size and fixed at RTL
-freeze. The first-synthesis column is filled from that run and is empty until
-then.
+freeze. The plane's figures are its core, sized from the synthesized cell area
+with the scan flip-flops and 16% growth at 54% utilization. The top's own cells
+are 3.5 times the plan, mostly flip-flops and the inverters at their inverted
+outputs; the slice outline below was widened and the spine made taller to take
+them. A larger resequencing window only adds to the top, so it stays at 4.
 
 ===================================  ===================  ==================
 figure                               planned              first synthesis
 ===================================  ===================  ==================
-plane, cells                         24,000
-plane, cell area (um2)               3,240
-plane, area at 54% routed (um2)      11,100
-plane, W x H (um)                    130 x 86
-top, own cells                       19,000
-top, ingress buffer flip-flops       8,192
-top, own cell area (um2)             2,565
-RESEQ_WINDOW                         4
-slice, W x H (um)                    432 x 242
-notch (um)                           144 x 121
+plane, cells                         24,000               18,479
+plane, cell area (um2)               3,240                2,468
+plane, area at 54% routed (um2)      11,100               10,201
+plane, W x H (um)                    130 x 86             134.46 x 75.87
+top, own cells                       19,000               65,793
+top, ingress buffer flip-flops       8,192                8,192
+top, own cell area (um2)             2,565                10,137
+RESEQ_WINDOW                         4                    4
+slice, W x H (um)                    432 x 242            451.98 x 234.90
+notch (um)                           144 x 121            150.66 x 117.45
 ===================================  ===================  ==================
 
 Floorplan
