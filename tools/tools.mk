@@ -20,14 +20,15 @@ sdc_files = $(sort $(wildcard $(ROOT)/constraints/$(1)*.sdc))
 
 RTL_FILES = $(sort $(wildcard $(ROOT)/rtl/*.v))
 
-# slow libraries of the threshold flavours that the layout uses
+# libraries of the threshold flavours that the layout uses, at one corner (SS, TT or FF)
 config_value = $(shell sed -n 's/^export $(2) *= *//p' $(ROOT)/flow/$(1)/config.mk)
-slow_libs = $(foreach vt,$(call config_value,$(1),ASAP7_USE_VT),\
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+corner_libs = $(foreach vt,$(call config_value,$(1),ASAP7_USE_VT),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+slow_libs = $(call corner_libs,$(1),SS)
 
 # synthesis
 # DFFHQx4 has no scan twin, and the flop swap wants every flop to have one.
@@ -62,11 +63,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
   WORK_HOME=$(BUILD)/$(1)/flow FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(2) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
+# every stage reads the libraries of both corners
+LIBRARY_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+
 # $(1) level, $(2) stage, $(3) what the stage starts from, $(4) scripts, $(5) settings, $(6) constraints,
-# $(7) steps that only copy its result
+# $(7) steps that only copy its result, $(8) its last result if not the stage's database
 define flow_stage
-	@$(STAGE) $(BUILD)/$(1)/stamps/$(2) $(call orfs_results,$(1))/$(2).odb \
-	  --config $(ROOT)/flow/$(1)/config.mk --vars "$(5)" \
+	@$(STAGE) $(BUILD)/$(1)/stamps/$(2) $(if $(8),$(8),$(call orfs_results,$(1))/$(2).odb) \
+	  --config $(ROOT)/flow/$(1)/config.mk --vars "$(LIBRARY_SETTINGS) $(5)" \
 	  $(3) $(4) -- \
 	  sh -c '$(call orfs,$(1),$(6)) do-$(2) $(7) > $(BUILD)/$(1)/flow/$(2).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/flow/$(2).log; exit 1; }'
@@ -113,6 +117,47 @@ endef
 place-plane: synth-plane
 	$(call place_level,plane,xbar_plane,$(PLANE_SDC))
 	$(call write_views,plane,xbar_plane)
+
+# clock tree, routing and GDS of the plane
+REPAIR_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL
+PLANE_FINAL = $(BUILD)/plane/final
+
+.PHONY: cts-plane route-plane final-plane
+cts-plane: place-plane
+	$(call flow_stage,plane,4_1_cts,$(BUILD)/plane/stamps/3_5_place_dp,$(SCRIPTS)/cts.tcl $(FLOW)/plane/pre_clock_tree.tcl $(FLOW)/plane/post_clock_tree.tcl $(call sdc_files,plane),PRE_CTS_TCL POST_CTS_TCL CLOCK_TREE_SDC CLOCK_WIRE_LAYER CTS_ARGS SKIP_CTS_REPAIR_TIMING $(REPAIR_SETTINGS),$(PLANE_SDC),do-4_cts)
+
+route-plane: cts-plane
+	$(call flow_stage,plane,5_1_grt,$(BUILD)/plane/stamps/4_1_cts,$(SCRIPTS)/global_route.tcl $(FLOW)/plane/global_route.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(PLANE_SDC))
+	$(call flow_stage,plane,5_2_route,$(BUILD)/plane/stamps/5_1_grt,$(SCRIPTS)/detail_route.tcl $(FLOW)/fill.tcl,PRE_DETAIL_ROUTE_TCL FILL_CELLS,$(PLANE_SDC))
+	$(call flow_stage,plane,5_3_fillcell,$(BUILD)/plane/stamps/5_2_route,$(SCRIPTS)/fillcell.tcl,FILL_CELLS,$(PLANE_SDC),do-5_route do-5_route.sdc)
+
+# final database, DEF and GDS; the synthesized netlist stays where synthesis left it
+final-plane: route-plane
+	$(call flow_stage,plane,6_1_fill,$(BUILD)/plane/stamps/5_3_fillcell,$(SCRIPTS)/density_fill.tcl $(SCRIPTS)/final_report.tcl,GDS_ALLOW_EMPTY,$(PLANE_SDC),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(call orfs_results,plane)/6_final.gds)
+	@mkdir -p $(PLANE_FINAL)
+	@for kind in odb def v sdc gds; do cp $(call orfs_results,plane)/6_final.$$kind $(PLANE_FINAL)/xbar_plane.$$kind; done
+
+# the routed plane as the slice sees it: abstract, and a timing view for each corner from a session of
+# its own, without the driving cells
+# $(1) library corner, $(2) view
+define corner_view
+	@VIEW_LIBS="$(call corner_libs,plane,$(1)) $(LIB_DIR)/fakeregfile_128x64.lib" VIEW_DB=$(PLANE_FINAL)/xbar_plane.odb \
+	VIEW_TOP=xbar_plane VIEW_NAME=xbar_plane_$(2) VIEW_SDC=$(ROOT)/constraints/plane.sdc \
+	VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	VIEW_LEF=$(if $(filter SS,$(1)),xbar_plane.lef) VIEW_DIR=$(BUILD)/plane/views \
+	$(STAGE) $(BUILD)/plane/stamps/views_$(2) $(BUILD)/plane/views/xbar_plane_$(2).lib \
+	  $(BUILD)/plane/stamps/6_1_fill $(TOOLS)/block_views.tcl $(call sdc_files,plane) -- \
+	  sh -c '$(PNR_EXE) -exit -no_splash $(TOOLS)/block_views.tcl > $(BUILD)/plane/views/views_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/plane/views/views_$(2).log; exit 1; }'
+endef
+
+.PHONY: views-plane
+views-plane: final-plane
+	@mkdir -p $(BUILD)/plane/views
+	$(call corner_view,SS,ss)
+	$(call corner_view,TT,tt)
+	$(call corner_view,FF,ff)
 
 # the placed plane as the slice sees it: abstract and slow timing view, without the driving cells
 plane-views: place-plane
