@@ -148,10 +148,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $flop]
     lappend all_flops $flop
   }
+  # the port is driven through a buffer, as every other output is, and not by the last flop
   set bterm [$block findBTerm [lindex $scan_outputs $chain]]
   set tie [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_EN_BUFFER)] scan_out_buffer_$chain]
+  set port_net [new_net scan_out_net_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set last [lindex $chains($chain) end]
+  $buffer setLocation [inst_x $last] [inst_y $last]
+  $buffer setPlacementStatus PLACED
   sweep_net $tie
   puts "scan: chain $chain [lindex $scan_inputs $chain] to [lindex $scan_outputs $chain], [llength $chains($chain)] flops"
 }
@@ -172,7 +180,8 @@ proc tree_level {loads fanout prefix} {
     }
     set name "${prefix}_$index"
     set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-    set net [new_net $name]
+    # a netlist may not give a net the name of a cell
+    set net [new_net "${name}_net"]
     [$buffer findITerm Y] connect $net
     foreach load $group {
       $load connect $net

@@ -376,33 +376,30 @@ proc check_plane {} {
   check_keepout $banks [expr {round([dict get $::settings MACRO_ROWS_HALO_X] * $::dbu)}] \
     [expr {round([dict get $::settings MACRO_ROWS_HALO_Y] * $::dbu)}]
 
-  # two rows facing each other across the channel, abutting along each row
-  set rows [dict create]
-  foreach bank $banks {
-    dict lappend rows [[$bank getBBox] yMin] $bank
-  }
+  # one row of upright facing pairs, each pair's pins toward its channel, the pairs back to back
+  set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+  set channel [expr {round([dict get $::settings BANK_CHANNEL] * $::dbu)}]
   set bad {}
-  set row_ys [lsort -integer [dict keys $rows]]
-  if {[llength $row_ys] != 2} {
-    lappend bad "[llength $row_ys] rows of banks"
-  } else {
-    foreach y $row_ys side {north south} {
-      set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows $y]]
-      foreach bank $row {
-        if {[pin_side $bank] ne $side} {
-          lappend bad "[$bank getName] ([$bank getOrient]) faces [pin_side $bank]"
-        }
-      }
-      for {set i 1} {$i < [llength $row]} {incr i} {
-        set gap [expr {[[[lindex $row $i] getBBox] xMin] - [[[lindex $row $i-1] getBBox] xMax]}]
-        if {$gap != 0} {
-          lappend bad "[um $gap] um between [[lindex $row $i-1] getName] and [[lindex $row $i] getName]"
-        }
+  set rows [lsort -unique [lmap bank $row {[$bank getBBox] yMin}]]
+  if {[llength $rows] != 1} {
+    lappend bad "[llength $rows] rows of banks"
+  }
+  for {set i 0} {$i < [llength $row]} {incr i} {
+    set bank [lindex $row $i]
+    set side [expr {$i % 2 ? "west" : "east"}]
+    if {[pin_side $bank] ne $side} {
+      lappend bad "[$bank getName] ([$bank getOrient]) faces [pin_side $bank]"
+    }
+    if {$i > 0} {
+      set gap [expr {[[$bank getBBox] xMin] - [[[lindex $row $i-1] getBBox] xMax]}]
+      set want [expr {$i % 2 ? $channel : 0}]
+      if {$gap != $want} {
+        lappend bad "[um $gap] um between [[lindex $row $i-1] getName] and [$bank getName], not [um $want]"
       }
     }
   }
   result "bank array" [expr {[llength $bad] == 0}] \
-    [expr {[llength $bad] ? [join [lrange $bad 0 4] {; }] : "two abutted rows of [expr {[llength $banks] / 2}], pins facing the channel"}]
+    [expr {[llength $bad] ? [join [lrange $bad 0 4] {; }] : "one row of [expr {[llength $banks] / 2}] facing pairs with [um $channel] um channels, back to back"}]
 
   # every signal pin on the pin edge
   set bad {}

@@ -12,11 +12,17 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Setup is repaired at the slow corner and hold at both. The banks have a typical view only, and
+# it stands in both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # DFFHQx4 has no scan twin. The platform sets this list after the design does, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # floorplan
-# The core is as wide as the bank array (four banks of 33.6 um) and 281 rows high.
+# The core holds the four facing pairs of banks side by side and is 281 rows high.
 export DIE_AREA = 0 0 136.62 78.03
 export CORE_AREA = 1.08 1.08 135.54 76.95
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
@@ -37,7 +43,7 @@ export SCAN_EN_FANOUT = 16
 
 # macros
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export BANK_CHANNEL = 20.25
+export BANK_CHANNEL = 16.8
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -55,3 +61,22 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export TOP_SUPPLY_LAYER = M6
+
+# clock tree
+# The banks' clock pins stay off the tree while it is built and get leaf buffers of their own
+# afterwards. The constraints are read again once the tree stands, so that the port delays count
+# from the mean arrival at the registers, and only then is timing repaired.
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_clock_tree.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_clock_tree.tcl
+export CLOCK_TREE_SDC = $(FLOW_DIR)/../constraints/plane_flow.sdc
+export CLOCK_WIRE_LAYER = M5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+# Sign-off read fast-corner hold 4 ps below the margin that the flow kept (7.8 ps), and the
+# slice's flat timing can read a block's hold a few ps worse again.
+export HOLD_SLACK_MARGIN = 12
+
+# routing and fill
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+# Fill goes in ahead of detailed routing, so that the router sees the decaps' M1.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl

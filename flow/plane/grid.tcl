@@ -15,17 +15,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The core grid is built first. A bank grid built with it would cut the M5 straps at both bank
-# rows, and M5 is the only layer that joins the channel to the rest of the plane. The banks are
-# left unconnected until the second pass, which the connectivity check would report.
+# The core grid is built first. A bank grid built with it would cut the M5 straps over the banks,
+# which join the rails on either side of them. The banks are left unconnected until the second
+# pass, which the connectivity check would report.
 suppress_message PSM 9098
 pdngen
 unsuppress_message PSM 9098
 pdngen -reset
 
 # banks
-# Turned on their side, the banks' M4 supply pins run north-south beside the M5 straps, so the
-# M6 straps that cross a bank reach them through stacked vias.
+# Upright, the banks' M4 supply pins run east-west under the M5 straps, which reach them by vias.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing
 set bank_masters {}
@@ -36,4 +35,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name banks -macro -cells $bank_masters -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid banks -layers {M4 M6}
+add_pdn_connect -grid banks -layers {M4 M5}
