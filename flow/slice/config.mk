@@ -4,7 +4,7 @@ export PLATFORM = asap7
 
 export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..
 export LEVEL_DIR := $(FLOW_DIR)/slice
-export PLANE_VIEWS := $(FLOW_DIR)/../build/plane/views
+export PLANE_VIEWS := $(FLOW_DIR)/../build/plane/views_placed
 
 # libraries, the plane as its placed abstract
 export ASAP7_USE_VT = RVT LVT
@@ -69,7 +69,10 @@ export TOP_SUPPLY_LAYER = M9
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 
 # fences, in um: transport registers (width, height), the gap between an egress bank and its
-# test flags
+# test flags, egress read registers (width, height), the depth of the pin register bands
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_groups.tcl
 export XPORT_FENCE = 10.8 7.02
 export BANK_FLAG_GAP = 1.62
+export EGRESS_READ_FENCE = 8.64 5.4
+export INGRESS_INPUT_FENCE = 3.24
+export EGRESS_OUTPUT_FENCE = 3.24
