@@ -162,16 +162,18 @@ views-plane: final-plane
 	$(call corner_view,TT,tt)
 	$(call corner_view,FF,ff)
 
-# the placed plane as the slice sees it: abstract and slow timing view, without the driving cells
+# the placed plane as the slice's placement sees it: abstract and slow timing view, without the
+# driving cells, apart from the routed plane's views that sign-off reads
+PLANE_PLACED_VIEWS = $(BUILD)/plane/views_placed
 plane-views: place-plane
-	@mkdir -p $(BUILD)/plane/views
+	@mkdir -p $(PLANE_PLACED_VIEWS)
 	@VIEW_LIBS="$(PLANE_LIBS)" VIEW_DB=$(BUILD)/plane/place/xbar_plane.odb VIEW_TOP=xbar_plane \
 	VIEW_SDC=$(ROOT)/constraints/plane.sdc VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	VIEW_DIR=$(BUILD)/plane/views \
-	$(STAGE) $(BUILD)/plane/stamps/views $(BUILD)/plane/views/xbar_plane.lef \
+	VIEW_DIR=$(PLANE_PLACED_VIEWS) \
+	$(STAGE) $(BUILD)/plane/stamps/views_placed $(PLANE_PLACED_VIEWS)/xbar_plane.lef \
 	  $(BUILD)/plane/stamps/3_5_place_dp $(TOOLS)/block_views.tcl $(call sdc_files,plane) -- \
-	  sh -c '$(PNR_EXE) -exit -no_splash $(TOOLS)/block_views.tcl > $(BUILD)/plane/views/views.log 2>&1 \
-	    || { tail -20 $(BUILD)/plane/views/views.log; exit 1; }'
+	  sh -c '$(PNR_EXE) -exit -no_splash $(TOOLS)/block_views.tcl > $(PLANE_PLACED_VIEWS)/views.log 2>&1 \
+	    || { tail -20 $(PLANE_PLACED_VIEWS)/views.log; exit 1; }'
 
 place-slice: synth-slice plane-views
 	$(call place_level,slice,xbar_slice,$(SLICE_SDC))
@@ -194,7 +196,7 @@ ir-plane: place-plane
 	$(call ir_estimate,plane,xbar_plane,$(PLANE_LIBS),$(call config_value,plane,IR_MACRO_POWER),)
 
 ir-slice: place-slice
-	$(call ir_estimate,slice,xbar_slice,$(SLICE_LIBS) $(BUILD)/plane/views/xbar_plane_slow.lib,$(call config_value,slice,IR_MACRO_POWER),$(ROOT)/flow/slice/bumps.csv)
+	$(call ir_estimate,slice,xbar_slice,$(SLICE_LIBS) $(BUILD)/plane/views_placed/xbar_plane_slow.lib,$(call config_value,slice,IR_MACRO_POWER),$(ROOT)/flow/slice/bumps.csv)
 
 # global-route overflow of a placed level
 .PHONY: congestion-slice
@@ -215,7 +217,7 @@ congestion-slice: place-slice
 # pictures of the placed levels
 PLANE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/fakeregfile_128x64.lef
-SLICE_LEFS = $(PLANE_LEFS) $(LEF_DIR)/fakeregfile_64x64.lef $(BUILD)/plane/views/xbar_plane.lef
+SLICE_LEFS = $(PLANE_LEFS) $(LEF_DIR)/fakeregfile_64x64.lef $(BUILD)/plane/views_placed/xbar_plane.lef
 
 # $(1) level, $(2) top, $(3) LEF files
 define pictures
@@ -289,7 +291,7 @@ ci-flow: synth-plane
 # setup slack of each placed level in func and mbist, by the constraints of the mode
 PLANE_TIMING_LIBS = $(call slow_libs,plane) $(LIB_DIR)/fakeregfile_128x64.lib
 SLICE_TIMING_LIBS = $(call slow_libs,slice) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib \
-  $(BUILD)/plane/views/xbar_plane_slow.lib
+  $(BUILD)/plane/views_placed/xbar_plane_slow.lib
 
 # $(1) level, $(2) top, $(3) libraries, $(4) LEFs, $(5) mode
 define placed_timing
