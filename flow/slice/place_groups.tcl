@@ -100,3 +100,69 @@ foreach inst [$block getInsts] {
   }
   fence ${bank}_flags [insts_matching "$bank.bist_*"] [list [list $x0 $y0 [expr {$x0 + $flag_width}] $y1]]
 }
+
+# egress read registers at the bank column of planes 1 and 3, north of the transport registers
+# The four-plane mux settles there, next to the response registers and the select, and the
+# register follows it into the hub unless it is held. Held at the middle of all four banks, it
+# pulls the egress control away from the output registers that feed it back.
+lassign $::env(EGRESS_READ_FENCE) width height
+set width [microns $width]
+set height [microns $height]
+set y0 [expr {$spine_middle + [microns [lindex $::env(XPORT_FENCE) 1]] / 2 + [microns 0.54]}]
+set bank_x [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_ebank_p([0-9]+)_o([0-9]+)\.} [$inst getName] -> plane output] \
+      && $plane % 2 == 1} {
+    lassign [pin_center $inst *] pin_x
+    dict lappend bank_x $output $pin_x
+  }
+}
+foreach output [lsort -integer [dict keys $bank_x]] {
+  set sum 0
+  foreach x [dict get $bank_x $output] {
+    incr sum $x
+  }
+  set x [expr {$sum / [llength [dict get $bank_x $output]]}]
+  fence egress${output}_read [insts_matching "u_egress$output.r_*"] \
+    [list [list [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] [expr {$y0 + $height}]]]
+}
+
+# pin registers of each lane in a band along its own pins on the notch
+proc pin_span {prefix} {
+  set x0 {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $prefix [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# inner corner of the notch on the core's outline
+lassign $::env(NOTCH) notch_x notch_y
+set margin [expr {[[$block getCoreArea] xMin] - [[$block getDieArea] xMin]}]
+set core_notch_x [expr {[microns $notch_x] - $margin}]
+set core_notch_y [expr {[microns $notch_y] - $margin}]
+
+set depth [microns $::env(INGRESS_INPUT_FENCE)]
+for {set lane 0} {[llength [insts_matching "u_ingress$lane.u_input.data_q*"]] > 0} {incr lane} {
+  lassign [pin_span "in${lane}_*"] - y0 - y1
+  fence ingress${lane}_input [insts_matching "u_ingress$lane.u_input.data_q*"] \
+    [list [list [expr {$core_notch_x - $depth}] $y0 $core_notch_x $y1]]
+}
+
+# output registers with the credit return, which out_ready reaches in the same cycle
+set depth [microns $::env(EGRESS_OUTPUT_FENCE)]
+for {set lane 0} {[llength [insts_matching "u_egress$lane.o_*"]] > 0} {incr lane} {
+  lassign [pin_span "out${lane}_*"] x0 - x1 -
+  fence egress${lane}_output [concat [insts_matching "u_egress$lane.o_*"] [insts_matching "u_egress$lane.ret_*"]] \
+    [list [list $x0 [expr {$core_notch_y - $depth}] $x1 $core_notch_y]]
+}
