@@ -474,10 +474,16 @@ are 12 um at most.
 
 The planes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. The top's east-west routes stay in the spine, because over a plane the top
-has only M7, which runs north-south. Inside a plane the eight banks form one
-compact array of two facing rows with their pin edges toward the rotators. The
-512 bits rotated into and out of the banks each cycle then travel equal
-distances.
+has only M7, which runs north-south. Inside a plane the eight banks stand
+upright along its south edge in four pairs, the two banks of a pair facing each
+other across a 16.8 um channel and the pairs abutting back to back. Every pin
+edge faces a channel, where the rotator logic of those banks is placed, so the
+512 bits rotated into and out of the banks each cycle travel similar
+distances. The banks were first turned on their side in two facing rows, but
+then 52 of each bank's M4 pins faced the bank's own M4 supply stripes 24 nm
+away, where no via fits, and the router could reach none of them. Soft
+placement blockages 2.7 um either side of each channel's north end keep its
+mouth open for routing.
 
 Ingress pins stand on the notch's west-facing edge and egress pins on its
 south-facing edge, lane 0 nearest the inner corner on both. ``clk`` and
@@ -531,6 +537,21 @@ Clocking and timing
 ``tck`` enters with the test pins and is asynchronous to ``clk``. The planes are
 clocked from their ``clk`` pin, and their outputs (``xout_*``, ``xcredit_*``,
 ``mbist_done``, ``mbist_fail``) are registered.
+
+The plane has one clock, ``clk``, which enters on the north pin edge between the
+middle lanes and reaches about 4,000 scan flip-flops and the read and write
+clock pins of the eight banks. The plane has no clock gates. Its tree is built
+after placement for the flip-flops alone, with a skew limit of 20 ps and a slew
+aim of 60 ps, wires estimated at the resistance of M5 and routed on M4 to M6. A
+bank clock pin (25 fF) loads a buffer as much as a whole leaf, so the bank clock
+pins are kept off the clock net while the tree is built and then each gets a
+leaf buffer of its own from the root's output. The banks are then clocked 20 to
+40 ps ahead of the flip-flops, which reduces the hold that the bank inputs need
+(50 ps in the bank model) and costs no setup, because every path into or out of
+a bank has over 500 ps of setup slack. Once the tree is built the constraints
+are read again, so that the port budgets count from the mean arrival at the
+flip-flops, and setup and hold are repaired at the slow and the fast corner with
+a hold margin of 12 ps. The tree of the slice is not built yet.
 
 Setup is checked at SS, 0.63 V, 100 C with OCV, and hold also at FF. The budgets
 are the following:
