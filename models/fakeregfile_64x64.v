@@ -25,7 +25,9 @@ module fakeregfile_64x64 (
     integer matched;
 
     // Fault hook: +ram_fault=KEY makes bit 0 of every word read back as 1 in each
-    // instance whose path, reduced to letters and digits, contains KEY.
+    // instance whose path contains KEY, both reduced to letters and digits without
+    // the letter u. Netlist writers prefix escaped instance names with u_, and
+    // dropping every u keeps the key valid in the RTL and in any netlist.
     initial begin
         stuck_bit0 = 1'b0;
         if ($value$plusargs("ram_fault=%s", fault_key)) begin
@@ -33,7 +35,7 @@ module fakeregfile_64x64 (
             key_length = 0;
             for (position = 63; position >= 0; position = position - 1) begin
                 character = fault_key[8*position +: 8];
-                if ((character >= "0" && character <= "9") || (character >= "A" && character <= "Z") || (character >= "a" && character <= "z")) begin
+                if (((character >= "0" && character <= "9") || (character >= "A" && character <= "Z") || (character >= "a" && character <= "z")) && character != "u" && character != "U") begin
                     key_text[key_length] = character;
                     key_length = key_length + 1;
                 end
@@ -41,7 +43,7 @@ module fakeregfile_64x64 (
             path_length = 0;
             for (position = 511; position >= 0; position = position - 1) begin
                 character = instance_path[8*position +: 8];
-                if ((character >= "0" && character <= "9") || (character >= "A" && character <= "Z") || (character >= "a" && character <= "z")) begin
+                if (((character >= "0" && character <= "9") || (character >= "A" && character <= "Z") || (character >= "a" && character <= "z")) && character != "u" && character != "U") begin
                     path_text[path_length] = character;
                     path_length = path_length + 1;
                 end
