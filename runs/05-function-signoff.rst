@@ -23,3 +23,33 @@ gets a better test; see the run that follows.
 The bench takes about 4 minutes to build and 10 seconds to run its twelve
 runs. The throughput window was lengthened from 3,000 to 12,000 cycles after
 the figure swung between 9.09 and 10.68 cycles a cell with the seed alone.
+
+Better tests for the survivors
+------------------------------
+
+A bench of the plane alone (an extra bench of the plane level, five runs under
+one second) puts two cells into one crosspoint, which the slice at a window of
+four never does, and checks the longest-queue rule on every output. The slice
+bench now checks the exact in_ready timing after each reset release, more
+same-cycle configuration pairs and counters past bit 11 within its twelve runs
+(18.6 s in all). The plane bench also holds the MBIST run to the 6,146 cycles
+that the engine's timing gives.
+
+::
+
+   plane  mutants  all 29 of 30, control 18 of 20   (round 2)
+          survivor 90: rtl/xpoint_bank.v:35 u_bank0.rst_n stuck at 1 (u_bank7.ram_write_enable)
+          survivor 95: rtl/plane_output.v:180 u_out6.start stuck at 1 (u_out6.read_input)
+   slice  mutants  all 29 of 30 (4 proved equivalent), control 19 of 20 (2 equivalent)
+          survivor 1:  rtl/mbist_engine.v:91 u_plane0.u_mbist.done inverted
+          survivor 99: rtl/egress_port.v u_egress4.cur_beat not reset
+
+The four left change nothing that the specification states at a port:
+90 makes one extra bank write during the first reset cycle, to a word that is
+written again before any read; 95 changes xcredit_src only while xcredit_valid
+is low, where its value is not specified; slice 1 makes plane 0's done toggle
+during a test, which the AND of the four planes' done hides at the slice and
+which the plane bench catches at the plane level; 99 removes a reset that the
+load of each cell makes redundant. They stay listed as weaknesses of the
+benches. At a release only the design's own bench counts, and it catches
+86.7% (all) and 90.0% (control) of the plane's draw.

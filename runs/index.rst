@@ -97,6 +97,50 @@ database.
      - n/a
      - 18,532 (synthesis)
      - 4,719 (synthesis)
+   * - 07-placement-fences
+     - 70eb4af
+     - slice
+     - detailed placement
+     - -91.3 (func)
+     - -20,900
+     - n/a
+     - 104,576
+     - n/a
+     - n/a
+     - n/a
+   * - 08-ingress-input-register
+     - 5b1352f
+     - slice
+     - detailed placement
+     - -107.2 (func)
+     - -1,300
+     - n/a
+     - n/r
+     - n/a
+     - 73,244 (synthesis)
+     - 18,881 (synthesis)
+   * - 09-plane-route-signoff
+     - 09910eb
+     - plane
+     - GDS, whole sign-off
+     - +79.2 (SS)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 18,514 (logic)
+     - 10,660 (die)
+   * - 10-slice-placement
+     - e6be3c9
+     - slice
+     - detailed placement
+     - -87.4 (func, mbist)
+     - -493
+     - n/a
+     - 128,094
+     - n/a
+     - 73,244 (synthesis)
+     - n/a
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.
