@@ -53,6 +53,7 @@ the bench expected a fail. The model now drops the letter u from both the key
 and the path before matching (commit 925328e), and gate simulation alone then
 passed on the same layout::
 
-   PASS  gatesim      24 of 24 items passed, 230 s The IR drop is over the plane's 0.4% share at
-the banks' supply pins: the upright banks' grid joins their M4 pins from M5
+   PASS  gatesim      24 of 24 items passed, 230 s
+
+The IR drop is over the plane's 0.4% share at the banks' supply pins: the upright banks' grid joins their M4 pins from M5
 straps, and the estimate on the turned floorplan had been 0.29% and 0.37%.
