@@ -10,6 +10,11 @@ set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.0
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# settings of the router's own, where the make include names a file of them
+if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
+  source $::env(ROUTER_SETTINGS_TCL)
+}
+
 # M5 closed along the banks' pin edges
 # As in the plane, a via on a bank's M4 pin would land within 72 nm of the bank's supply stripes
 # and obstruction, which the spacing rule forbids, so each pin is left on M4 first. The final DEF

@@ -127,11 +127,19 @@ foreach plane [dict keys $banks] {
       set boundary [expr {2 * (($output + 1) / 2)}]
     }
     set center [expr {round($plane_x + $boundary * $lane_width)}]
+    # A bank's read data pins lie at its south end and its write data further north. The northern
+    # row stands upright, with its read pins towards the middle of the spine and its write pins
+    # towards its plane; the southern row is mirrored north to south for the same order.
+    if {$plane < 2} {
+      set orients {R0 MY}
+    } else {
+      set orients {MX R180}
+    }
     if {$output < $boundary} {
-      set orient [face $inst west {R0 MY}]
+      set orient [face $inst west $orients]
       set x [expr {$center - $width}]
     } else {
-      set orient [face $inst east {R0 MY}]
+      set orient [face $inst east $orients]
       set x $center
     }
     if {$plane < 2} {

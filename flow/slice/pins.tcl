@@ -47,9 +47,10 @@ proc tracks {layer_name} {
 # places names along the edge at edge_x or edge_y from start, on every second track or spread
 # over span microns where that gives more
 # The notch's edges lie inside the outline's box, so each pin is drawn just inside the die rather
-# than moved to the nearest edge of that box. The router takes the notch as an obstruction, and a
-# pin that touches it breaks the end-of-line keep-out (48 nm) that no wire can mend, so the pins
-# on the notch stand that far inside.
+# than moved to the nearest edge of that box. The router takes the notch as an obstruction of wide
+# metal, and M4 and M5 keep 72 nm between wide and minimum metal (the technology's spacing table;
+# at 48 nm, the end-of-line keep-out, 1,074 violations were left that no wire can mend). The pins
+# on the notch stand 80 nm inside, a little beyond that spacing.
 proc place_run {names layer_name start edge_x edge_y {inward 1} {span 0} {inset 0.0}} {
   set all [tracks $layer_name]
   set index 0
@@ -75,7 +76,7 @@ proc place_run {names layer_name start edge_x edge_y {inward 1} {span 0} {inset 
 }
 
 # clock and reset at the inner corner of the notch, clock on its south-facing edge
-set inset 0.048
+set inset 0.080
 place_run clk $::env(EGRESS_LAYER) [expr {$notch_x + 1.0}] "" $notch_y 1 0 $inset
 place_run rst_n $::env(INGRESS_LAYER) [expr {$notch_y + 1.0}] $notch_x "" 1 0 $inset
 
