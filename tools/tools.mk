@@ -160,7 +160,7 @@ ROUTE_DEADLINE = 3600
 SLICE_GRT_LOG = $(BUILD)/slice/flow/5_1_grt.log
 
 route-slice: cts-slice
-	$(call flow_stage,slice,5_1_grt,$(BUILD)/slice/stamps/4_1_cts,$(SCRIPTS)/global_route.tcl $(FLOW)/slice/global_route.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) GLOBAL_ROUTE_ARGS BANK_MASTER,$(SLICE_SDC))
+	$(call flow_stage,slice,5_1_grt,$(BUILD)/slice/stamps/4_1_cts,$(SCRIPTS)/global_route.tcl $(FLOW)/slice/global_route.tcl $(TOOLS)/router_settings.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) GLOBAL_ROUTE_ARGS BANK_MASTER,$(SLICE_SDC),,,ROUTER_SETTINGS_TCL=$(TOOLS)/router_settings.tcl)
 	@overflow=$$(awk '/^Total / {total = $$NF} END {print total}' $(SLICE_GRT_LOG)); \
 	grep -E '^Total |GRT-9011' $(SLICE_GRT_LOG) | tail -2; \
 	if [ -z "$$overflow" ] || [ "$$overflow" -ge $(ROUTE_OVERFLOW) ]; then \
