@@ -490,7 +490,13 @@ the spine beside that plane's outputs, each bank under its own output lane,
 which keeps the 32 plane-to-egress buses a few micrometres long. The banks stand
 back to back in pairs, under lane boundaries 1, 3, 5 and 7 in the northern row
 and 2, 4 and 6 in the southern row, with a single bank at each end. No column of
-the spine then crosses two banks. The spine carries the eight ingress broadcast buses west
+the spine then crosses two banks. A bank's read data pins lie at one end of its
+pin edge and its write data pins further along it; the southern row is mirrored
+north to south, so that in both rows the read pins face the middle of the spine,
+where the read buses run, and the write pins face the bank's plane. Upright in
+the southern row, each bank's read and write buses crossed each other along its
+pin edge, and detailed routing ended with about 1,040 violations besides those
+at the notch, most of them in the southern row and at the spine's east end. The spine carries the eight ingress broadcast buses west
 from the hub and the egress read buses back east, on M6 over the bank rows and
 on M2, M4 and M6 between them. A vertical line through the middle of the spine
 crosses about 2,300 nets of the placed slice. The bank rows close M2 and M4

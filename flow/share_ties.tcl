@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $ties [$master getName]]} {
       set name "[$inst getName]_[string tolower [string range [$master getName] 0 4]]"
       set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      # the net takes a name of its own: a netlist reader refuses a wire named like a cell
+      set tie_net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
       dict set ties [$master getName] $tie_net
       incr made
