@@ -376,13 +376,13 @@ SIM_SETTINGS = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) \
   SCAN_LEFS="$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
     $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef"
 
-# scan shift through every chain of a level's last netlist; the slice's planes are the final plane
-SLICE_SCAN_NETLIST ?= $(BUILD)/slice/place/xbar_slice.v
+# scan shift through every chain of a level's final netlist; the slice's planes are the final plane
+SLICE_SCAN_NETLIST ?= $(SLICE_FINAL)/xbar_slice.v
 .PHONY: scan-shift-plane scan-shift-slice scan-shift-faults
 scan-shift-plane: final-plane
 	@$(SIM_SETTINGS) bash $(TOOLS)/scan_shift.sh plane $(PLANE_FINAL)/xbar_plane.v
 
-scan-shift-slice: place-slice final-plane
+scan-shift-slice: final-slice final-plane
 	@$(SIM_SETTINGS) bash $(TOOLS)/scan_shift.sh slice $(SLICE_SCAN_NETLIST) $(PLANE_FINAL)/xbar_plane.v
 
 # the check must fail on a plane with two chains crossed, and on one with a flip-flop out of shift
@@ -390,8 +390,8 @@ scan-shift-faults: final-plane
 	@$(SIM_SETTINGS) bash $(TOOLS)/scan_shift.sh plane $(PLANE_FINAL)/xbar_plane.v --fault swap
 	@$(SIM_SETTINGS) bash $(TOOLS)/scan_shift.sh plane $(PLANE_FINAL)/xbar_plane.v --fault enable
 
-# no control output unknown after the reset, in the RTL and the synthesized netlist
-.PHONY: xcheck-plane xcheck-slice xcheck-faults
+# no control output unknown after the reset, in the RTL, the synthesized and the final netlist
+.PHONY: xcheck-plane xcheck-slice xcheck-faults xcheck-final-plane xcheck-final-slice
 xcheck-plane: synth-plane
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh plane rtl
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh plane synth
@@ -399,6 +399,12 @@ xcheck-plane: synth-plane
 xcheck-slice: synth-slice synth-plane
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh slice rtl
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh slice synth
+
+xcheck-final-plane: final-plane
+	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh plane final
+
+xcheck-final-slice: final-slice final-plane
+	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh slice final
 
 # the check must fail on RTL copies with a control register that has lost its reset
 xcheck-faults:

@@ -1,5 +1,5 @@
 #!/bin/bash
-# xcheck.sh LEVEL rtl|synth [--patch FILE]
+# xcheck.sh LEVEL rtl|synth|final [--patch FILE]
 # Kit cell models in CELL_MODELS, the clock gate's model in GATE_MODEL, memory models in MEMORY_MODELS.
 # With --patch the RTL check runs on a patched copy of rtl/, and passes when it fails there.
 set -euo pipefail
@@ -34,9 +34,9 @@ case $view in
     files=("$rtl"/*.v $MEMORY_MODELS $GATE_MODEL)
     options=()
     ;;
-  synth)
-    netlists=("$root/build/$level/synth/$top.v")
-    [ $level = slice ] && netlists+=("$root/build/plane/synth/xbar_plane.v")
+  synth|final)
+    netlists=("$root/build/$level/$view/$top.v")
+    [ $level = slice ] && netlists+=("$root/build/plane/$view/xbar_plane.v")
     python3 "$root/scripts/cell_models.py" flavours.v $CELL_MODELS -- "${netlists[@]}"
     files=($CELL_MODELS "$work/flavours.v" $MEMORY_MODELS "${netlists[@]}")
     options=(-nospecify)
