@@ -18,7 +18,11 @@ module reset_sync (
     end
   end
 
-  // scan controls the core reset directly
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Scan controls the core reset directly. The bypass stays two gates of its own, so that with
+  // test_mode held low no path leads from rst_n past the synchronizer; folded into one gate, it
+  // was drawn with a redundant term on rst_n that case analysis on test_mode does not cut.
+  (* keep *) wire bypass = test_mode & rst_n;
+  (* keep *) wire held = ~test_mode & stage2;
+  assign rst_sync_n = bypass | held;
 
 endmodule
