@@ -101,6 +101,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The plane's sign-off read fast-corner hold 4 ps below the flow's margin, and flat timing reads a
 # block's hold a few ps worse again.
 export HOLD_SLACK_MARGIN = 12
+# The first sign-off of the routed slice read one pin of the test_mode buffer tree at 326.5 ps of
+# slew at the slow corner, against the limit of 320; repair keeps a tenth of each limit in hand.
+export SLEW_MARGIN = 10
 
 # routing and fill
 # Global routing keeps a route that ends with overflow, so that its report shows where; detailed

@@ -43,7 +43,41 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name planes -macro -cells xbar_plane -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid planes -layers {M6 M7} -cut_pitch 0.078
 
-# egress banks, upright, their M4 pins crossed by the M5 straps
-define_pdn_grid -name banks -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE \
-  -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid banks -layers {M4 M5}
+# The core grid is built first. A bank grid built with it would cut the M5 straps over the banks,
+# which join the rails on either side of them. The banks are left unconnected until the second
+# pass, which the connectivity check would report.
+suppress_message PSM 9098
+pdngen
+unsuppress_message PSM 9098
+pdngen -reset
+
+# egress banks
+# The banks' M4 supply pins run east-west under the M5 straps, which reach them by vias. With the
+# core grid's straps alone, one pair over each bank, the sign-off read 20 to 24 mV at the banks
+# against 9 to 10 mV at the cells between the bank rows (3.4% of VDD at worst). As in the plane,
+# each bank therefore gets straps of its own, pairs at 2.7 um that stand 1.35 um off the core
+# grid's pairs (5.4 um), with vias down to its pins and up to M6.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing
+set pitch 2.7
+set pair_width [expr {2 * 0.12 + 0.072}]
+set first [expr {$core_x + 0.3 - 0.06 + $pitch / 2}]
+# A pair within 0.3 um of a bank's edge is left out, because beside the signal pins pdngen cuts
+# it to a stub.
+set margin 0.3
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set x_min [expr {[[$inst getBBox] xMin] / $dbu}]
+  set x_max [expr {[[$inst getBBox] xMax] / $dbu}]
+  set start [expr {$first + ceil(($x_min + $margin - $first) / $pitch) * $pitch}]
+  set pairs [expr {int(floor(($x_max - $margin - $pair_width - $start) / $pitch)) + 1}]
+  set name [$inst getName]
+  define_pdn_grid -name $name -macro -instances "^[string map {. \\.} $name]\$" -voltage_domains CORE \
+    -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
+    -offset [expr {$start + 0.06 - $x_min}] -number_of_straps $pairs
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+}
