@@ -103,10 +103,13 @@ define place_to_global
 	$(call flow_stage,$(1),3_3_place_gp,$(BUILD)/$(1)/stamps/3_1_place_gp_skip_io,$(SCRIPTS)/global_place.tcl $(FLOW)/scan_stitch.tcl $(wildcard $(FLOW)/$(1)/place_groups.tcl),$(PLACE_SETTINGS) $(if $(wildcard $(FLOW)/$(1)/place_groups.tcl),$(FENCE_SETTINGS)) SCAN_PORT_BITS SCAN_PIN_EDGE SCAN_NO_CHAIN_END SCAN_EN_BUFFER SCAN_EN_FANOUT,$(3))
 endef
 
+# settings of a level's own that the stages with repair_design read
+DESIGN_REPAIR_SETTINGS_slice = SLEW_MARGIN
+
 # $(1) level, $(2) top, $(3) constraints
 define place_level
 $(call place_to_global,$(1),$(2),$(3))
-	$(call flow_stage,$(1),3_4_place_resized,$(BUILD)/$(1)/stamps/3_3_place_gp,$(SCRIPTS)/resize.tcl,,$(3))
+	$(call flow_stage,$(1),3_4_place_resized,$(BUILD)/$(1)/stamps/3_3_place_gp,$(SCRIPTS)/resize.tcl,$(DESIGN_REPAIR_SETTINGS_$(1)),$(3))
 	$(call flow_stage,$(1),3_5_place_dp,$(BUILD)/$(1)/stamps/3_4_place_resized,$(SCRIPTS)/detail_place.tcl,,$(3),do-3_place do-3_place.sdc)
 endef
 
@@ -160,7 +163,7 @@ ROUTE_DEADLINE = 3600
 SLICE_GRT_LOG = $(BUILD)/slice/flow/5_1_grt.log
 
 route-slice: cts-slice
-	$(call flow_stage,slice,5_1_grt,$(BUILD)/slice/stamps/4_1_cts,$(SCRIPTS)/global_route.tcl $(FLOW)/slice/global_route.tcl $(TOOLS)/router_settings.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) GLOBAL_ROUTE_ARGS BANK_MASTER,$(SLICE_SDC),,,ROUTER_SETTINGS_TCL=$(TOOLS)/router_settings.tcl)
+	$(call flow_stage,slice,5_1_grt,$(BUILD)/slice/stamps/4_1_cts,$(SCRIPTS)/global_route.tcl $(FLOW)/slice/global_route.tcl $(TOOLS)/router_settings.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DESIGN_REPAIR_SETTINGS_slice) GLOBAL_ROUTE_ARGS BANK_MASTER,$(SLICE_SDC),,,ROUTER_SETTINGS_TCL=$(TOOLS)/router_settings.tcl)
 	@overflow=$$(awk '/^Total / {total = $$NF} END {print total}' $(SLICE_GRT_LOG)); \
 	grep -E '^Total |GRT-9011' $(SLICE_GRT_LOG) | tail -2; \
 	if [ -z "$$overflow" ] || [ "$$overflow" -ge $(ROUTE_OVERFLOW) ]; then \
