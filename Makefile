@@ -48,9 +48,9 @@ FIGURE_THREADS := 4
 PLANE_DEF = $(BUILD)/plane/final/xbar_plane.def
 PLANE_NETLIST ?= $(BUILD)/plane/final/xbar_plane.v
 PLANE_SPEF = $(BUILD)/plane/parasitics/xbar_plane.spef
-# the placed slice, until the slice is routed
-SLICE_DEF ?= $(BUILD)/slice/place/xbar_slice.def
 SLICE_FINAL = $(BUILD)/slice/final
+# the routed slice
+SLICE_DEF ?= $(SLICE_FINAL)/xbar_slice.def
 SLICE_SPEF = $(BUILD)/slice/parasitics/xbar_slice.spef
 ROUTED_SLICE_LEFS = $(SLICE_LEFS:$(BUILD)/plane/views_placed/%=$(BUILD)/plane/views/%)
 FIGURE_LEFS = $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -59,17 +59,17 @@ FIGURE_LEFS = $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 slvt-plane: final-plane
 	python3 scripts/def_figures.py vt --limit 32 $(PLANE_DEF) $(PLANE_LEFS) $(FIGURE_LEFS)
 
-slvt-slice: place-slice
-	python3 scripts/def_figures.py vt --limit 32 $(SLICE_DEF) $(SLICE_LEFS) $(FIGURE_LEFS)
+slvt-slice: final-slice
+	python3 scripts/def_figures.py vt --limit 32 $(SLICE_DEF) $(ROUTED_SLICE_LEFS) $(FIGURE_LEFS)
 
 # the rule of the floorplan check: 54% within 4 points
 utilization-plane: final-plane
 	python3 scripts/def_figures.py utilization --config flow/plane/config.mk --target 54 --tolerance 4 \
 	  $(PLANE_DEF) $(PLANE_LEFS)
 
-channels-slice: place-slice
+channels-slice: final-slice
 	python3 scripts/def_figures.py channels --config flow/slice/config.mk --block xbar_plane --limit 12 \
-	  $(SLICE_DEF) $(SLICE_LEFS)
+	  $(SLICE_DEF) $(ROUTED_SLICE_LEFS)
 
 # parasitics of a routed level, one set for every corner, extracted again only when the DEF changes
 # $(1) DEF, $(2) LEF files, $(3) SPEF

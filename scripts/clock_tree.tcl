@@ -68,15 +68,31 @@ foreach {master lib_file} $::env(CLOCK_BLOCKS) {
 }
 
 # sinks: the registers of each clock, memory banks and hardened blocks, each by its clock pins
+# Registers on a clock's falling edge form a group of their own, timed from that edge.
 set groups [dict create]
+set edge_time [dict create]
 foreach clock [all_clocks] {
   set group "registers [get_name $clock]"
   dict set groups $group {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  dict set edge_time $group 0.0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![dict exists $block_latency $cell] && ![string match $::env(CLOCK_BANKS) $cell]} {
       dict lappend groups $group $pin
     }
+  }
+  set falling {}
+  foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![dict exists $block_latency $cell] && ![string match $::env(CLOCK_BANKS) $cell]} {
+      lappend falling $pin
+    }
+  }
+  if {[llength $falling]} {
+    dict set groups "$group fall" $falling
+    # the waveform comes in seconds, the period in the constraints' unit
+    set scale [expr {[get_property $clock period] / [$clock period]}]
+    dict set edge_time "$group fall" [expr {[lindex [$clock waveform] 1] * $scale}]
   }
 }
 set clocked [dict create]
@@ -154,6 +170,14 @@ dict for {group pins} $groups {
     if {$arrival eq "" || ![string is double $arrival]} {
       lappend unclocked [get_full_name $pin]
       continue
+    }
+    if {[dict exists $edge_time $group] && [dict get $edge_time $group] > 0} {
+      # the falling edge reaches the pin as a fall, or behind an inverter as a rise
+      set fall [get_property $pin arrival_max_fall]
+      if {$fall ne "" && [string is double $fall]} {
+        set arrival [expr {max($arrival, $fall)}]
+      }
+      set arrival [expr {$arrival - [dict get $edge_time $group]}]
     }
     if {$group eq "blocks"} {
       set master [get_property [get_cells -of_objects $pin] ref_name]
