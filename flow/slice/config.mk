@@ -112,3 +112,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -allow_congestion -verbose
 # Fill goes in ahead of detailed routing, so that the router sees the decaps' M1.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+# Timing is repaired once more on the routed slice's extracted parasitics. The route stage erases
+# HOLD_SLACK_MARGIN, so the hold margin comes under a name of its own.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/routed_repair.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
