@@ -147,7 +147,8 @@ route-plane: cts-plane
 final-plane: route-plane
 	$(call flow_stage,plane,6_1_fill,$(BUILD)/plane/stamps/5_3_fillcell,$(SCRIPTS)/density_fill.tcl $(SCRIPTS)/final_report.tcl,GDS_ALLOW_EMPTY,$(PLANE_SDC),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(call orfs_results,plane)/6_final.gds)
 	@mkdir -p $(PLANE_FINAL)
-	@for kind in odb def v sdc gds; do cp $(call orfs_results,plane)/6_final.$$kind $(PLANE_FINAL)/xbar_plane.$$kind; done
+	@for kind in odb def v sdc gds; do cmp -s $(call orfs_results,plane)/6_final.$$kind $(PLANE_FINAL)/xbar_plane.$$kind \
+	  || cp $(call orfs_results,plane)/6_final.$$kind $(PLANE_FINAL)/xbar_plane.$$kind; done
 
 # clock tree, routing and GDS of the slice
 SLICE_FINAL = $(BUILD)/slice/final
@@ -182,7 +183,8 @@ route-slice: cts-slice
 final-slice: route-slice
 	$(call flow_stage,slice,6_1_fill,$(BUILD)/slice/stamps/5_3_fillcell $(PLANE_FINAL)/xbar_plane.gds,$(SCRIPTS)/density_fill.tcl $(SCRIPTS)/final_report.tcl,GDS_ALLOW_EMPTY ADDITIONAL_GDS,$(SLICE_SDC),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(call orfs_results,slice)/6_final.gds)
 	@mkdir -p $(SLICE_FINAL)
-	@for kind in odb def v sdc gds; do cp $(call orfs_results,slice)/6_final.$$kind $(SLICE_FINAL)/xbar_slice.$$kind; done
+	@for kind in odb def v sdc gds; do cmp -s $(call orfs_results,slice)/6_final.$$kind $(SLICE_FINAL)/xbar_slice.$$kind \
+	  || cp $(call orfs_results,slice)/6_final.$$kind $(SLICE_FINAL)/xbar_slice.$$kind; done
 
 # the routed plane as the slice sees it: abstract, and a timing view for each corner from a session of
 # its own, without the driving cells
