@@ -11,7 +11,20 @@ foreach name {u_reset_sync.bypass u_reset_sync.held} {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
+      # the strongest cell of the gate's own kind, since repair may not size it later
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^([A-Z0-9]+)x[0-9p]+(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind flavour]} {
+        foreach drive {x6 x4 x3 x2} {
+          set stronger [[ord::get_db] findMaster $kind$drive$flavour]
+          if {$stronger ne "NULL"} {
+            $inst swapMaster $stronger
+            break
+          }
+        }
+      }
+      puts "post_floorplan: [$inst getName] kept as [[$inst getMaster] getName]"
+      $inst setDoNotTouch 1
     }
   }
 }
