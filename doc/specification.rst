@@ -656,6 +656,14 @@ flip-flops with an asynchronous clear. The ``clk`` flip-flops then use the
 synchronized reset synchronously, because the ASAP7 scan flip-flop has no
 asynchronous reset. ``trst_n`` resets the TAP alone, asynchronously.
 
+With ``test_mode`` high (shift) the synchronizer is bypassed and ``rst_n``
+drives the core reset directly. The bypass is two gates of its own,
+``test_mode & rst_n`` and ``~test_mode & stage2``, kept through synthesis and
+layout, so that with ``test_mode`` held low no path leads from ``rst_n`` to a
+register past the synchronizer. Drawn as one gate, it carried a redundant term
+on ``rst_n`` that case analysis cannot cut, and the reset crossing check failed
+for 637 registers.
+
 The synchronized reset goes directly to the configuration unit, the MBIST
 sequencer, the relay registers at the top and the ``in<i>_ready`` registers.
 Every other unit (ingress and egress ports, egress banks, transport and credit

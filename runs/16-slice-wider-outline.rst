@@ -77,7 +77,9 @@ twelve rounds in 27 minutes with no net left unrouted::
    [WARNING DRT-9910] 2116 violations are left after 12 rounds; this call does not close the route.
    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (897 to 894 in 16 passes).
 
-None of them lies on the notch any more. Of the 883 of round 12, 503 were
+None of them lies on the notch any more. (Correction, run 17: the route's final
+report of 2,116 violations still had 1,074 between the notch pins and the
+notch, at the 72 nm spacing of wide metal.) Of the 883 of round 12, 503 were
 shorts and 348 metal spacing, in the spine's lower bank row under planes 2 and
 3 (x 80 to 200 um) and at its east end (x 240 to 320 um). The final report then
 stopped at extraction, which keeps no parasitics for a layout with shorts::

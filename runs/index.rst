@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, from the flow's
-placement parasitics. Hold, DRC and routing figures wait for the first routed
-database.
+placement parasitics unless the row names another source (final report,
+sign-off); hold is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,39 @@ database.
      - 2,116 (router)
      - n/a
      - n/a
+   * - 17-slice-route-signoff
+     - 8670768
+     - slice
+     - detailed route closed, final report
+     - +26.45 (final report)
+     - 0
+     - n/r
+     - 284
+     - 0 (router)
+     - n/a
+     - n/a
+   * - 17-slice-route-signoff
+     - edf97b0
+     - slice
+     - whole sign-off, stopped in DRC
+     - pass (sign-off slack)
+     - 0
+     - pass
+     - 284
+     - 0 (router); sign-off DRC unfinished
+     - 75,465 (top's own)
+     - n/a
+   * - 17-slice-route-signoff
+     - 135d7b6
+     - slice
+     - whole sign-off, DRC unfinished when recorded
+     - +27.3 (sign-off)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 955
+     - 0 (router); sign-off DRC unfinished
+     - 75,261 (top's own)
+     - n/r
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.
