@@ -99,11 +99,11 @@ bypass gates now take the strongest cell of their kind before they are held
 (AND2x6, NOR2x2; commit 135d7b6). On that layout flat timing passes every mode
 and corner, and the final report reads setup +15.6 ps and hold +12.4 ps.
 
-A whole sign-off on commit d2a3abe was stopped by hand: one sign-off run read
-the final DEF while a make call copied it again (the DEF reader stopped on an
-incomplete file), and the next
-was stopped once the shift path above was found. Final files are now copied
-only when they change (commit 3578eda).
+Two whole sign-offs of the layout of commit d2a3abe left no record: the first
+read the final DEF while a make call copied it again (the DEF reader stopped on
+an incomplete file, and gatesim and levels could not run), and the second was
+stopped by hand once the shift path above was found. Final files are now
+copied only when they change (commit 3578eda).
 
 Whole sign-off on commit 135d7b6
 --------------------------------
