@@ -11,11 +11,11 @@ all: place-slice
 include tools/tools.mk
 include model/model.mk
 
-# sign-off of the sources: lock, design description, testbench and mutants
+# sign-off of the sources: lock, design description, testbench, coverage and mutants
 function: $(LEVELS:%=function-%)
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$*-function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/$*-function
 
 # constraints and taps before routing
 early: early-plane early-slice

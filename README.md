@@ -102,7 +102,7 @@ Open, each with its figure above or in signoff/pending:
 ## Use
 
 `make ci` is the test command; .ci/run installs what it needs and runs it. It
-runs the sign-off of the sources at both levels (lock, design, bench, mutants),
+runs the sign-off of the sources at both levels (lock, design, bench, coverage, mutants),
 the plane's flow through global placement with its checks and equivalence
 proof, and the early constraint run of both levels. `make views-plane` takes
 the plane to GDS and writes its views, `make place-slice` places the slice
