@@ -432,6 +432,32 @@ slice, W x H (um)                    432 x 242            451.98 x 234.90
 notch (um)                           144 x 121            150.66 x 117.45
 ===================================  ===================  ==================
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of the reset bypass of ``reset_sync`` (section Resets),
+the last change that a report asked for: the slice's reset crossing check.
+The outline that the plane's utilization and the channels give is fixed with
+it:
+
+===================================  ==========================================
+figure                               value
+===================================  ==========================================
+plane die                            136.62 x 78.03 um, core 1.08 um inside
+                                     (134.46 x 75.87 um), 53.9% utilized routed
+slice bounding box                   484.785 x 266.76 um
+notch                                161.595 x 133.38 um, from x 323.19 um and
+                                     y 133.38 um to the north-east corner
+slice core                           the L 1.08 um inside the die: 1.08 to
+                                     483.705 um in x below y 132.30 um, 1.08
+                                     to 322.11 um in x up to y 265.68 um
+channel between the planes           2.16 um (at most 12 um)
+===================================  ==========================================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The slice's size (75,261 cells of its own against the
+limit of 38,000) is such a report, and stays open.
+
 Floorplan
 ---------
 

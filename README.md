@@ -79,6 +79,11 @@ Closed:
   every mode and corner with the planes' netlists, the scan shift through its
   56 chains and the four-state check on the final netlists, the SLVT share
   and the channels (runs/17-slice-route-signoff.rst).
+- RTL freeze, as of the reset bypass that the slice's crossing check asked for
+  (commit 219e0e0), with the outline it fixes: the slice's 484.785 x 266.76 um
+  L with its 161.595 x 133.38 um notch, the planes' 136.62 x 78.03 um at 53.9%
+  utilization and 2.16 um between them (doc/specification.rst, RTL freeze).
+  Later RTL changes need a reason from a report, a review or a failing test.
 
 Open, each with its figure above or in signoff/pending:
 
@@ -96,8 +101,6 @@ Open, each with its figure above or in signoff/pending:
 - The static drop at 1.25 times peak power of the slice (`make
   ir-peak-slice`) has not been run on the routed slice, nor the slice's hand-off
   views.
-- RTL freeze is not declared: the last run asked for an RTL change (the reset
-  bypass, run 17), and the slice's sign-off misses above may ask for more.
 
 ## Use
 
