@@ -135,6 +135,8 @@ when this record was written::
    PASS  lvs          7 of 7 items passed, 1460 s
    PASS  power        4 of 4 items passed, 1557 s
    PASS  gatesim      24 of 24 items passed, 1903 s
+   FAIL  ir           0 of 2 items passed, 2664 s
+   PASS  routing      6 of 6 items passed, 3265 s
 
 The worst slacks in its reports (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt``): setup +27.3 ps on clk at the slow corner in func and mbist,
@@ -161,10 +163,14 @@ first column of bumps; the cells between the bank rows read 7 to 10 mV, the
 hub under 5 mV. Both rails stay over the 2% share and are listed in
 signoff/pending.
 
-When this record was written (20:42, 48 minutes into the run) the DRC item had
-checked 48 of its 265 windows, and routing, clocks, sdc, constrained,
-exceptions, mutants, levels and goals had not reported; none of these is
-counted here as passed. CI's runs pass the slice's mutants, and its sdc,
+When this record was written (70 minutes into the run) the DRC item had
+checked 103 of its 265 windows, and clocks, sdc, constrained, exceptions,
+mutants, levels and goals had not reported; none of these is counted here as
+passed. The windows checked so far hold items of the via-enclosure and other
+rules that the plane's passing run also had (V4.M5.AUX.2, V5.M6.AUX.2 and
+others), and of some that it did not, at the top's grid and wider metal
+(V6.M7.AUX.2, V7.M8.AUX.2, M5.S.5, M9.W.5, GCUT.AUX.1); the drc item had not
+judged them. CI's runs pass the slice's mutants, and its sdc,
 constrained and exceptions items on the synthesized netlist.
 
 =============================================== ======================================

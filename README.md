@@ -26,7 +26,7 @@ violation left, its GDS written, and its whole sign-off run on commit 135d7b6
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | sign-off, plane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 13-plane-bank-straps | f30c57b |
-| sign-off, slice | SIGNOFF PASS | not signed off: fails electrical and ir, size open; 17 checks passed when recorded, DRC and eight others unfinished | 17-slice-route-signoff | 135d7b6 |
+| sign-off, slice | SIGNOFF PASS | not signed off: fails electrical and ir, size open; 18 checks passed when recorded, DRC and seven others unfinished | 17-slice-route-signoff | 135d7b6 |
 | core clock, setup at SS 0.63 V 100 C with OCV, plane | 941 ps | +99.2 ps slack, routed, every mode | 13-plane-bank-straps | f30c57b |
 | hold at SS and FF, plane | 0 ps slack | +29.8 ps (SS), +12.6 ps (FF) | 13-plane-bank-straps | f30c57b |
 | core clock, setup, slice at placement | -47 ps | +40.4 ps, func and mbist | make placed-timing-slice | 135d7b6 |
@@ -56,7 +56,7 @@ The design is not signed off. The plane is signed off at its own level
 (SIGNOFF PASS). The slice is routed with no violation, has its GDS, and its
 whole sign-off has run (run 17): it fails electrical (four slew pins on the
 test_mode tree, two ready inputs without a buffer) and IR drop (2.23% and
-2.46% against 2%), and the top's size is open. Its DRC and eight other checks had
+2.46% against 2%), and the top's size is open. Its DRC and seven other checks had
 not finished when the record was written, and count as not run.
 
 ![The slice routed](doc/pictures/slice_routed.png)
@@ -74,8 +74,8 @@ Closed:
   the whole sign-off passes (runs/13-plane-bank-straps.rst). Its own figures
   pass too.
 - The slice: placed timing within the bar (+40.4 ps), routed with no
-  violation, GDS, and the sign-off's slack, crossings, equivalence, LVS and
-  the other checks named in run 17 pass. Its own figures pass: flat timing of
+  violation, GDS, and the sign-off's slack, crossings, equivalence, LVS,
+  routing, gatesim and the other checks named in run 17 pass. Its own figures pass: flat timing of
   every mode and corner with the planes' netlists, the scan shift through its
   56 chains and the four-state check on the final netlists, the SLVT share
   and the channels (runs/17-slice-route-signoff.rst).
@@ -94,8 +94,8 @@ Open, each with its figure above or in signoff/pending:
 - Slice sign-off, IR drop: 2.23% (VDD) and 2.46% (VSS) against 2.0%, at the
   westmost egress banks, about 40 um from the first column of bumps
   (slice:ir).
-- Slice sign-off, not finished: DRC (48 of 265 windows checked when recorded),
-  routing, clocks, sdc, constrained, exceptions, mutants, levels and goals.
+- Slice sign-off, not finished: DRC (103 of 265 windows checked when recorded),
+  clocks, sdc, constrained, exceptions, mutants, levels and goals.
 - The top's own logic is 75,261 cells against 19,000 planned and the locked
   limit of 38,000 (slice:size).
 - The static drop at 1.25 times peak power of the slice (`make
