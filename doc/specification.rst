@@ -588,8 +588,18 @@ crosspoint  ``fakeregfile_128x64``  8 per plane, 32        plane    2.0 mW each
 egress      ``fakeregfile_64x64``   32 (128x64 at W > 4)   top      1.2 mW each
 ==========  ======================  =====================  =======  ===========
 
-Both macros are two-port, with read and write clocks tied to ``clk``. The read
-data are registered and hold while ``ren_in`` is 0. The Liberty models are
+Both macros are two-port. The crosspoint banks' read and write clocks are tied
+to ``clk``. Each egress bank's read clock comes through a clock gate enabled by
+the bank's read enable, and its write clock through one enabled by its write
+enable; the enables also stay on the macro's ``ren_in`` and ``wen_in``. The
+macro's Liberty model counts 1.345 pJ at every edge of each clock pin, whether
+the port is used or not, which made 5.7 mW of the 7.1 mW that the sign-off
+counted for each egress bank at the workload's peak (its 1.2 mW on top of the
+model's), and the 32 egress banks held the slice's IR drop over its share. At
+the peak each egress bank is written and read in about a fifth of the cycles.
+The gates' test enables are tied low: the memories are not in the scan chains,
+and MBIST reaches them through the same enables. The read data are registered
+and hold while ``ren_in`` is 0. The Liberty models are
 typical only. Sign-off derates them by 10%, and figures that rest on them are
 estimates. The macros block M1 to M4, and the top routes over them on M5 to M7.
 
@@ -628,10 +638,13 @@ The slice's tree is built in the same way, on the routed plane's views. It
 balances each plane's ``clk`` pin, with the plane's own insertion delay from its
 timing view (about 213 ps at the slow corner), against the top's registers, so
 that a plane's registers and the top's are clocked alike. The 64 egress bank
-clock pins are held off the tree and each then gets a copy of its nearest
-register leaf buffer fed from two levels up, which clocks the banks about 45 ps
-ahead of the registers at the slow corner and 20 ps at the fast one. One level
-up, as in the plane, left 244 bank inputs short of hold.
+clock pins stand behind their clock gates, whose clock pins are held off the
+tree. Each gate then takes the place of a copy of its nearest register leaf
+buffer, fed from two levels up, is sized to ICGx4 and stands at its bank pin.
+Leaf copies fed from two levels up had clocked the banks about 45 ps ahead of
+the registers at the slow corner and 20 ps at the fast one; one level up, as in
+the plane, had left 244 bank inputs short of hold. The gates as synthesized
+(ICGx1) clocked the banks 90 ps after the registers.
 
 Setup is checked at SS, 0.63 V, 100 C with OCV, and hold also at FF. The budgets
 are the following:

@@ -171,11 +171,33 @@ module egress_bank #(
   assign bist_ones = bist_ones_q;
   assign bist_any = bist_any_q;
 
+  // Each port of the bank is clocked only in the cycles that use it. The memory's clock pins draw
+  // the same energy at every edge, whether it reads or writes or not: at the workload's peak an
+  // ungated bank drew 5.7 mW of the 7 mW counted for it, and the 32 banks set the slice's IR drop
+  // over its 2% share. The enables stay on the memory's pins as well. The test pins stay low: the
+  // memories are not in the scan chains, and MBIST runs through the same enables.
+  wire        rclk_gated;
+  wire        wclk_gated;
+
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (ram_ren),
+    .test_enable (1'b0),
+    .gated_clk   (rclk_gated)
+  );
+
+  clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (1'b0),
+    .gated_clk   (wclk_gated)
+  );
+
   generate
     if (ESLOTS == 2) begin : gen_ram_128
       fakeregfile_128x64 u_ram (
-        .rclk      (clk),
-        .wclk      (clk),
+        .rclk      (rclk_gated),
+        .wclk      (wclk_gated),
         .ren_in    (ram_ren),
         .wen_in    (wr_valid),
         .raddr_in  (ram_raddr),
@@ -186,8 +208,8 @@ module egress_bank #(
       );
     end else begin : gen_ram_64
       fakeregfile_64x64 u_ram (
-        .rclk      (clk),
-        .wclk      (clk),
+        .rclk      (rclk_gated),
+        .wclk      (wclk_gated),
         .ren_in    (ram_ren),
         .wen_in    (wr_valid),
         .raddr_in  (ram_raddr),

@@ -96,14 +96,19 @@ export CLOCK_TREE_SDC = $(FLOW_DIR)/../constraints/slice_flow.sdc
 export CLOCK_WIRE_LAYER = M5
 export BANK_MASTER = fakeregfile_64x64
 export BANK_CLOCK_LEAD = 2
+# the clock gate in front of each bank clock pin, and the size that it takes after the tree
+export BANK_CLOCK_GATE = ICGx*_ASAP7_75t_*
+export BANK_CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 # The plane's sign-off read fast-corner hold 4 ps below the flow's margin, and flat timing reads a
 # block's hold a few ps worse again.
 export HOLD_SLACK_MARGIN = 12
 # The first sign-off of the routed slice read one pin of the test_mode buffer tree at 326.5 ps of
-# slew at the slow corner, against the limit of 320; repair keeps a tenth of each limit in hand.
-export SLEW_MARGIN = 10
+# slew at the slow corner, against the limit of 320. With a tenth of each limit in hand, the next
+# read four pins of that tree at up to 356.6 ps, 24% over what the router's extraction had read on
+# its long wires; repair now keeps a quarter in hand.
+export SLEW_MARGIN = 25
 
 # routing and fill
 # Global routing keeps a route that ends with overflow, so that its report shows where; detailed
