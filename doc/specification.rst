@@ -562,7 +562,11 @@ Power delivery
 ~~~~~~~~~~~~~~
 
 VDD and VSS bumps alternate on a 50 um grid over the L, and none sit over the
-notch. M9 (vertical) and M8 (horizontal) are wide meshes tied to every bump. M7
+notch. M9 (vertical) and M8 (horizontal) are meshes tied to every bump, of
+straps 2 um wide, the deck's greatest width for both layers, VDD and VSS
+alternating 3.125 um apart. Each bump stands midway between a VDD and a VSS M9
+strap, so that two straps of its own net lie under its 16 um pad; those two
+feed it in the drop analysis. M7
 straps tie them to the planes' M6 straps and to the top's M5 and M6 grid. Each
 plane has M1 and M2 rails, M5 and M6 straps and supply pins on M6. Bank supply
 pins (M4) are tied by M5 straps over each bank. In the plane each bank gets a

@@ -3,8 +3,8 @@
 import csv
 import sys
 
-# Each bump feeds the M9 strap of its net under it at three points, 6 um apart along the strap,
-# which is what a 16 um pad covers; the IR estimate of the flow takes the same points.
+# Each bump feeds each M9 strap of its net under its pad (the list's straps) at three points, 6 um
+# apart along the strap, which is what a 16 um pad covers; the flow's IR scripts take the same points.
 OFFSETS = (-6.0, 0.0, 6.0)
 
 
@@ -12,8 +12,12 @@ def main(bump_file, out_file):
     points = {"VDD": [], "VSS": []}
     with open(bump_file, newline="") as bumps:
         for row in csv.DictReader(bumps):
-            for offset in OFFSETS:
-                points[row["net"]].append((float(row["strap_x"]), float(row["y"]) + offset))
+            straps = row["straps"].split()
+            if not straps:
+                raise SystemExit(f"{bump_file}: the bump at {row['x']}, {row['y']} has no strap under its pad")
+            for strap_x in straps:
+                for offset in OFFSETS:
+                    points[row["net"]].append((float(strap_x), float(row["y"]) + offset))
     for net, feeds in points.items():
         if not feeds:
             raise SystemExit(f"{bump_file}: no bump of {net}")

@@ -48,10 +48,12 @@ foreach net {VDD VSS} {
     set sources [open $::env(IR_OUT)/$net.vsrc w]
     gets $bumps
     while {[gets $bumps line] >= 0} {
-      lassign [split $line ,] bump_net x y pad strap_x
+      lassign [split $line ,] bump_net x y pad straps
       if {$bump_net eq $net} {
-        foreach dy {-6 0 6} {
-          puts $sources "$strap_x, [expr {$y + $dy}], 1.0, $volts"
+        foreach strap_x $straps {
+          foreach dy {-6 0 6} {
+            puts $sources "$strap_x, [expr {$y + $dy}], 1.0, $volts"
+          }
         }
       }
     }

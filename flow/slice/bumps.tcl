@@ -1,7 +1,6 @@
-# tclsh bumps.tcl CONFIG > bumps.csv      the bump list
-# tclsh bumps.tcl CONFIG sources           the same bumps as feed points for sign-off
+# tclsh bumps.tcl CONFIG > bumps.csv      the bump list, with the M9 straps under each bump's pad
 
-lassign $argv config_file form
+lassign $argv config_file
 set config [open $config_file]
 foreach line [split [read $config] "\n"] {
   if {[regexp {^export (DIE_AREA|NOTCH) = (.*)$} $line -> name value]} {
@@ -12,8 +11,11 @@ close $config
 
 set pitch 50.0
 set pad 16.0
-# Each bump sits between an M9 strap of its own net and one of the other, both under its pad.
-set strap_offset 3.125
+# M9 straps of the grid (grid.tcl): 2 um wide, VDD and VSS alternating 3.125 um apart. Each bump
+# stands midway between a VDD and a VSS strap; the straps of its own net that lie wholly under its
+# pad feed it, two for each bump.
+set strap_width 2.0
+set strap_pitch 6.25
 
 set xs {}
 set ys {}
@@ -48,28 +50,19 @@ for {set i 0} {$x0 + $i * $pitch < $width} {incr i} {
     }
     set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
     set side [expr {$net eq "VDD" ? -1 : 1}]
-    lappend bumps [list $net $x $y [expr {$x + $side * $strap_offset}]]
+    set straps {}
+    for {set k -2} {$k <= 2} {incr k} {
+      set strap_x [expr {$x + $side * $strap_pitch / 4 + $k * $strap_pitch}]
+      if {abs($strap_x - $x) + $strap_width / 2 <= $pad / 2} {
+        lappend straps [format %.4f $strap_x]
+      }
+    }
+    lappend bumps [list $net $x $y $straps]
   }
 }
 
-if {$form eq "sources"} {
-  foreach net {VDD VSS} {
-    set points {}
-    foreach bump $bumps {
-      lassign $bump bump_net x y strap_x
-      if {$bump_net ne $net} {
-        continue
-      }
-      foreach dy {-6 0 6} {
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
-      }
-    }
-    puts "sources.$net = \[[join $points {, }]\]"
-  }
-} else {
-  puts "net,x,y,pad,strap_x"
-  foreach bump $bumps {
-    lassign $bump net x y strap_x
-    puts [format "%s,%.3f,%.3f,%.1f,%.3f" $net $x $y $pad $strap_x]
-  }
+puts "net,x,y,pad,straps"
+foreach bump $bumps {
+  lassign $bump net x y straps
+  puts [format "%s,%.3f,%.3f,%.1f,%s" $net $x $y $pad $straps]
 }

@@ -7,21 +7,24 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core_x [expr {[[$block getCoreArea] xMin] / $dbu}]
 
-# bumps, each under an M9 strap of its own net
+# bumps, each over M9 straps of both nets, and fed to those of its own
 set bumps [open $::env(BUMPS)]
 gets $bumps
 while {[gets $bumps line] >= 0} {
-  lassign [split $line ,] net x y pad strap_x
+  lassign [split $line ,] net x y pad straps
   if {$net eq "VDD"} {
-    set vdd_strap $strap_x
+    set vdd_bump $x
   }
 }
 close $bumps
 
 # rails, the top's own straps, and meshes up to the bumps
-set m9_width 5.25
-set m9_pitch 12.5
-set m9_offset [expr {fmod($vdd_strap - $m9_width / 2 - $core_x, $m9_pitch)}]
+# M8 and M9 straps are 2 um wide, the deck's greatest width for both. VDD and VSS straps alternate
+# 3.125 um apart, and each bump stands midway between a VDD and a VSS strap, so that two straps of
+# its own net lie under its 16 um pad. pdngen places a strap's centre at the offset.
+set m9_width 2.0
+set m9_pitch 6.25
+set m9_offset [expr {fmod($vdd_bump - $m9_pitch / 4 - $core_x + 100 * $m9_pitch, $m9_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
