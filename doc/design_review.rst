@@ -66,10 +66,13 @@ column names the run that covers it.
        along a row and the banks alone at 1.46 W/mm2, a grid like the stock one
        drops well over that.
      - medium
-     - Split of 2.0% for the top and 0.4% for the plane, M8 and M9 as wide
+     - Split of 2.0% for the top and 0.4% for the plane, M8 and M9 as
        meshes tied to every bump, and an IR estimate on the first floorplan.
+       At the routed slice the egress banks' clock pins drew most of the
+       top's power, so each bank's read and write clocks are gated by their
+       enables.
      - IR estimate of the first placement run, ``signoff`` ``ir`` at both
-       levels
+       levels (runs 13-plane-bank-straps and 18-slice-signoff-gated-banks)
    * - R6
      - A core reset during MBIST left the request from ``tck`` half done. The
        held request started the test again after the reset, or the aborted test
