@@ -5,6 +5,7 @@
     "rtl/plane_input.v",
     "rtl/plane_output.v",
     "rtl/mbist_engine.v",
+    "rtl/clock_gate.v",
     "rtl/xpoint_bank.v",
     "rtl/xbar_plane.v"
   ],

@@ -596,17 +596,18 @@ crosspoint  ``fakeregfile_128x64``  8 per plane, 32        plane    2.0 mW each
 egress      ``fakeregfile_64x64``   32 (128x64 at W > 4)   top      1.2 mW each
 ==========  ======================  =====================  =======  ===========
 
-Both macros are two-port. The crosspoint banks' read and write clocks are tied
-to ``clk``. Each egress bank's read clock comes through a clock gate enabled by
-the bank's read enable, and its write clock through one enabled by its write
-enable; the enables also stay on the macro's ``ren_in`` and ``wen_in``. The
-macro's Liberty model counts 1.345 pJ at every edge of each clock pin, whether
-the port is used or not, which made 5.7 mW of the 7.1 mW that the sign-off
-counted for each egress bank at the workload's peak (its 1.2 mW on top of the
-model's), and the 32 egress banks held the slice's IR drop over its share. At
-the peak each egress bank is written and read in about a fifth of the cycles.
-The gates' test enables are tied low: the memories are not in the scan chains,
-and MBIST reaches them through the same enables. The read data are registered
+Both macros are two-port. Each bank's read clock comes through a clock gate
+enabled by the bank's read enable, and its write clock through one enabled by
+its write enable; the enables also stay on the macro's ``ren_in`` and
+``wen_in``. The macros' Liberty models count about 1.35 pJ at every edge of
+each clock pin, whether the port is used or not. Ungated, that made 5.7 mW of
+the 7.1 mW that the sign-off counted for each egress bank at the workload's
+peak (its 1.2 mW on top of the model's), and 46.9 mW of each plane's 74.3 mW.
+The egress banks then held the slice's IR drop over its share, and once each
+plane counted with its own power, the planes did. At the peak each bank is
+written and read in about a fifth of the cycles. The gates' test enables are
+tied low: the memories are not in the scan chains, and MBIST reaches them
+through the same enables. The read data are registered
 and hold while ``ren_in`` is 0. The Liberty models are
 typical only. Sign-off derates them by 10%, and figures that rest on them are
 estimates. The macros block M1 to M4, and the top routes over them on M5 to M7.
@@ -629,15 +630,17 @@ clocked from their ``clk`` pin, and their outputs (``xout_*``, ``xcredit_*``,
 
 The plane has one clock, ``clk``, which enters on the north pin edge between the
 middle lanes and reaches about 4,000 scan flip-flops and the read and write
-clock pins of the eight banks. The plane has no clock gates. Its tree is built
+clock pins of the eight banks, each behind its clock gate. Its tree is built
 after placement for the flip-flops alone, with a skew limit of 20 ps and a slew
 aim of 60 ps, wires estimated at the resistance of M5 and routed on M4 to M6. A
-bank clock pin (25 fF) loads a buffer as much as a whole leaf, so the bank clock
-pins are kept off the clock net while the tree is built and then each gets a
-leaf buffer of its own from the root's output. The banks are then clocked 20 to
-40 ps ahead of the flip-flops, which reduces the hold that the bank inputs need
-(50 ps in the bank model) and costs no setup, because every path into or out of
-a bank has over 500 ps of setup slack. Once the tree is built the constraints
+bank clock pin (25 fF) loads a buffer as much as a whole leaf, so the clock pins
+of the bank clock gates are kept off the clock net while the tree is built, and
+then each gate, sized to ICGx4, takes a leaf place of its own fed from the
+root's output, in the middle of its bank pair's channel. The banks are then
+clocked about 60 ps ahead of the flip-flops at the slow corner and 40 ps at the
+fast one, which reduces the hold that the bank inputs need (50 ps in the bank
+model) and costs no setup, because the paths into or out of a bank have setup
+slack to spare. Once the tree is built the constraints
 are read again, so that the port budgets count from the mean arrival at the
 flip-flops, and setup and hold are repaired at the slow and the fast corner with
 a hold margin of 12 ps.

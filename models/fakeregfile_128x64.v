@@ -67,6 +67,20 @@ module fakeregfile_128x64 (
         end
     end
 
+    // Each port's clock is gated by its enable (the specification, section Memories), so an edge
+    // on an idle port is a design fault.
+    always @(posedge wclk) begin
+        if (wen_in === 1'b0) begin
+            $fatal(1, "%m: write clock edge with wen_in low");
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in === 1'b0) begin
+            $fatal(1, "%m: read clock edge with ren_in low");
+        end
+    end
+
     always @(posedge wclk) begin
         if (wen_in) begin
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);

@@ -56,9 +56,29 @@ module xpoint_bank (
         end
     end
 
+    // Each port of the bank is clocked only in the cycles that use it, since the memory's clock
+    // pins draw the same energy at every edge. The test pins stay low: the memory is not in the
+    // scan chains, and MBIST reaches it through the same enables.
+    wire read_clk;
+    wire write_clk;
+
+    clock_gate u_cg_read (
+        .clk(clk),
+        .enable(ram_read_enable),
+        .test_enable(1'b0),
+        .gated_clk(read_clk)
+    );
+
+    clock_gate u_cg_write (
+        .clk(clk),
+        .enable(ram_write_enable),
+        .test_enable(1'b0),
+        .gated_clk(write_clk)
+    );
+
     fakeregfile_128x64 u_ram (
-        .rclk(clk),
-        .wclk(clk),
+        .rclk(read_clk),
+        .wclk(write_clk),
         .ren_in(ram_read_enable),
         .wen_in(ram_write_enable),
         .raddr_in(ram_read_address),

@@ -63,13 +63,16 @@ export MAX_ROUTING_LAYER = M6
 export TOP_SUPPLY_LAYER = M6
 
 # clock tree
-# The banks' clock pins stay off the tree while it is built and get leaf buffers of their own
-# afterwards. The constraints are read again once the tree stands, so that the port delays count
+# The banks' clock pins stay behind their clock gates, whose clock pins stay off the tree while it
+# is built and then take leaf places of their own. The constraints are read again once the tree stands, so that the port delays count
 # from the mean arrival at the registers, and only then is timing repaired.
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_clock_tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_clock_tree.tcl
 export CLOCK_TREE_SDC = $(FLOW_DIR)/../constraints/plane_flow.sdc
 export CLOCK_WIRE_LAYER = M5
+# the clock gate in front of each bank clock pin, and the size that it takes after the tree
+export BANK_CLOCK_GATE = ICGx*_ASAP7_75t_*
+export BANK_CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read fast-corner hold 4 ps below the margin that the flow kept (7.8 ps), and the

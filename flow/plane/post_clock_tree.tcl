@@ -21,7 +21,7 @@ proc driver_of {net} {
   return ""
 }
 
-# leaf drivers of the tree
+# leaf drivers of the tree, the bank clock gates aside
 set leaf_drivers [dict create]
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
       continue
     }
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
+      if {[$driver isOutputSignal] && ![string match $::env(BANK_CLOCK_GATE) [[[$driver getInst] getMaster] getName]]} {
         dict set leaf_drivers $net [$driver getInst]
       }
     }
@@ -43,8 +43,20 @@ foreach inst [$block getInsts] {
 # Each pin gets a copy of the nearest leaf driver, fed from the net that feeds that leaf's own
 # driver (the root's), which clocks the banks 20 to 50 ps ahead of the registers. Paths into and
 # out of the banks have over 500 ps of setup slack.
+# A bank clock pin behind its clock gate: the gate takes the place of the leaf copy, fed from the
+# same net, at a drive like the leaf's, in the same place.
 foreach iterm $::bank_clock_pins {
-  lassign [center [$iterm getBBox]] x y
+  set gate ""
+  set target $iterm
+  if {[string match $::env(BANK_CLOCK_GATE) [[[$iterm getInst] getMaster] getName]]} {
+    set gate [$iterm getInst]
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        set target $pin
+      }
+    }
+  }
+  lassign [center [$target getBBox]] x y
   set nearest ""
   dict for {net driver} $leaf_drivers {
     lassign [center [$driver getBBox]] driver_x driver_y
@@ -55,15 +67,34 @@ foreach iterm $::bank_clock_pins {
     }
   }
 
-  set name "[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
   set feed [input_net $leaf]
   set above [driver_of $feed]
   if {$above ne ""} {
     set feed [input_net $above]
   }
+  # the buffer or gate goes to the middle of the bank pair's channel
+  # At the pin it was legalized onto the end of a row beside the bank, where the rails reach past the
+  # last M5 strap, and the drop there was the plane's worst (3.25 mV on VSS at a bank's read clock
+  # buffer).
+  set bank [[$target getInst] getBBox]
+  set half [expr {round($::env(BANK_CHANNEL) / 2.0 * [$block getDbUnitsPerMicron])}]
+  if {abs($x - [$bank xMax]) < abs($x - [$bank xMin])} {
+    set x [expr {[$bank xMax] + $half}]
+  } else {
+    set x [expr {[$bank xMin] - $half}]
+  }
+  if {$gate ne ""} {
+    $iterm connect $feed
+    $gate swapMaster [[ord::get_db] findMaster $::env(BANK_CLOCK_GATE_MASTER)]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "clock: [[$target getInst] getName]/[[$target getMTerm] getName] behind [$gate getName], fed from [$feed getName]"
+    continue
+  }
+  set name "[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
   foreach pin [$leaf getITerms] {
     set copy [$buffer findITerm [[$pin getMTerm] getName]]
     if {[$pin isInputSignal]} {
@@ -73,16 +104,6 @@ foreach iterm $::bank_clock_pins {
     }
   }
   $iterm connect $net
-  # The buffer goes to the middle of the bank pair's channel. At the pin it was legalized onto the
-  # end of a row beside the bank, where the rails reach past the last M5 strap, and the drop there
-  # was the plane's worst (3.25 mV on VSS at a bank's read clock buffer).
-  set bank [[$iterm getInst] getBBox]
-  set half [expr {round($::env(BANK_CHANNEL) / 2.0 * [$block getDbUnitsPerMicron])}]
-  if {abs($x - [$bank xMax]) < abs($x - [$bank xMin])} {
-    set x [expr {[$bank xMax] + $half}]
-  } else {
-    set x [expr {[$bank xMin] - $half}]
-  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_$name, fed from [$feed getName]"
