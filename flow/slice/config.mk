@@ -121,3 +121,6 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
 # HOLD_SLACK_MARGIN, so the hold margin comes under a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The sign-off read the port paths of out1_ready 19 ps worse than the routed repair (-18.2 ps
+# against +1.0 ps), so that repair aims for 20 ps of setup slack.
+export ROUTED_SETUP_MARGIN = 20

@@ -59,10 +59,11 @@ puts "clock: [dict size $leaf_drivers] register leaves"
 # the slow corner and 7 ps at the fast one, and 244 bank inputs still missed hold after repair.
 # Two levels gave 46 and 20 ps, left 46 bank inputs short of hold, and kept 54 ps of setup slack
 # on the paths into the banks. The walk stops below a cell that is no buffer.
-# A bank clock pin behind its clock gate: the gate takes the place of the leaf copy, fed from the
-# same net, at a drive like the leaf's, and stands at the bank pin that it drives. ICGx1, as
-# synthesized, clocked the banks 90 ps after the registers at the slow corner (median), where the
-# leaf copies had clocked them 45 ps ahead.
+# A bank clock pin behind its clock gate: the gate's clock pin gets the leaf copy, and the gate,
+# sized up, stands with it at the bank pin that it drives. ICGx1, as synthesized, clocked the banks
+# 90 ps after the registers at the slow corner (median), where the leaf copies had clocked them
+# 45 ps ahead. Fed straight from the net two levels up, the gates' clock pins read up to 352 ps of
+# slew at sign-off, against 320, once the tree had changed with the planes.
 foreach iterm $::bank_clock_pins {
   set gate ""
   set target $iterm
@@ -93,18 +94,15 @@ foreach iterm $::bank_clock_pins {
     }
     set feed [input_net $above]
   }
-  if {$gate ne ""} {
-    $iterm connect $feed
-    $gate swapMaster [[ord::get_db] findMaster $::env(BANK_CLOCK_GATE_MASTER)]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    puts "clock: [[$target getInst] getName]/[[$target getMTerm] getName] behind [$gate getName], fed from [$feed getName]"
-    continue
-  }
   set name "[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
+  if {$gate ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $::env(BANK_CLOCK_GATE_MASTER)]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
   foreach pin [$leaf getITerms] {
     set copy [$buffer findITerm [[$pin getMTerm] getName]]
     if {[$pin isInputSignal]} {
