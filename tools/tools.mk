@@ -175,7 +175,7 @@ route-slice: cts-slice
 	  echo "route-slice: global route overflow $${overflow:-unknown}, detailed routing wants under $(ROUTE_OVERFLOW)"; \
 	  exit 1; \
 	fi
-	$(call flow_stage,slice,5_2_route,$(BUILD)/slice/stamps/5_1_grt,$(SCRIPTS)/detail_route.tcl $(FLOW)/fill.tcl $(TOOLS)/routed_repair.tcl,PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL ROUTED_HOLD_MARGIN HOLD_SLACK_MARGIN FILL_CELLS $(DESIGN_REPAIR_SETTINGS_slice),$(SLICE_SDC),,,OR_ARGS="-deadline $$(($$(date +%s) + $(ROUTE_DEADLINE)))")
+	$(call flow_stage,slice,5_2_route,$(BUILD)/slice/stamps/5_1_grt,$(SCRIPTS)/detail_route.tcl $(FLOW)/fill.tcl $(TOOLS)/routed_repair.tcl,PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN HOLD_SLACK_MARGIN FILL_CELLS $(DESIGN_REPAIR_SETTINGS_slice),$(SLICE_SDC),,,OR_ARGS="-deadline $$(($$(date +%s) + $(ROUTE_DEADLINE)))")
 	@grep -i 'violation' $(BUILD)/slice/flow/5_2_route.log | tail -1 || true
 	$(call flow_stage,slice,5_3_fillcell,$(BUILD)/slice/stamps/5_2_route,$(SCRIPTS)/fillcell.tcl,FILL_CELLS,$(SLICE_SDC),do-5_route do-5_route.sdc)
 
