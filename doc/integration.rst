@@ -148,3 +148,45 @@ Power
 Supply enters only through the bump array. VDD and VSS bumps alternate at a
 pitch of 50 um over the L, and none sit over the notch. M8 and M9 of the slice
 carry power only and are tied to every bump. Signals of the slice use M1 to M7.
+
+Bump and strap map
+~~~~~~~~~~~~~~~~~~
+
+The 45 bumps (23 VDD, 22 VSS) have 16 um pads at the crossings below, in um
+from the slice's south-west corner. The grid keeps half a pitch from both edges
+of the notch, so that the inner corner stands between four bumps. The list,
+with the straps under each pad, is ``flow/slice/bumps.csv``, written by ``make
+bumps`` from the outline.
+
+::
+
+   y \ x     48.19  98.19 148.19 198.19 248.19 298.19 348.19 398.19 448.19
+   258.38      VSS    VDD    VSS    VDD    VSS    VDD      -      -      -
+   208.38      VDD    VSS    VDD    VSS    VDD    VSS      -      -      -
+   158.38      VSS    VDD    VSS    VDD    VSS    VDD      -      -      -
+   108.38      VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+    58.38      VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+     8.38      VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+
+The straps of the slice's own grid:
+
+======  ==========  =========  =============  ==================================
+layer   direction   width      pitch of a     placement
+                    (um)       net (um)
+======  ==========  =========  =============  ==================================
+M9      vertical    2.0        6.25           VDD 1.5625 um west of each bump
+                                              column and VSS as far east, so
+                                              that two straps of the bump's own
+                                              net lie under each pad
+M8      horizontal  2.0        6.25           VSS 3.125 um above each VDD strap
+M7      vertical    0.544      5.4            over the planes and the top
+M6      horizontal  0.288      5.4            top's own area
+M5      vertical    0.12       5.4; 2.7 over  pairs of VDD and VSS; each egress
+                               each egress    bank gets pairs of its own between
+                               bank           the core grid's
+M1, M2  horizontal  0.018      0.54           standard cell rails
+======  ==========  =========  =============  ==================================
+
+Each plane is fed on its M6 supply pins from the M7 straps that cross it. In the
+sign-off's drop analysis each bump feeds the two M9 straps of its net under its
+pad at three points 6 um apart along each.
