@@ -415,16 +415,16 @@ xcheck-final-slice: final-slice final-plane
 xcheck-faults:
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh plane rtl --patch $(ROOT)/tests/cases/xcheck_plane_valid_no_reset.patch
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh slice rtl --patch $(ROOT)/tests/cases/xcheck_egress_sop_no_reset.patch
-# static drop at 1.25 times the workload's peak power, from the instance power of a sign-off power run
-# on the same DEF (signoff run signoff/LEVEL.toml --only power --out build/LEVEL/signoff_power)
+# static drop at 1.25 times the workload's peak power, from the instance power of a sign-off run on
+# the same DEF: the level's whole run, or one with --only power
 # OpenROAD's analyze_power_grid gave the routed plane a 121 mV drop with every instance at zero power,
 # where laypnr's gives none, so laypnr runs the script.
 IR_SCALE = 1.25
 # the typical corner, at which sign-off counts the workload's power
 IR_SUPPLY = 0.7
 IR_THREADS = 4
-PLANE_POWER_RUN ?= $(BUILD)/plane/signoff_power
-SLICE_POWER_RUN ?= $(BUILD)/slice/signoff_power
+PLANE_POWER_RUN ?= $(BUILD)/signoff/plane
+SLICE_POWER_RUN ?= $(BUILD)/slice/signoff
 PLANE_IR_OUT ?= $(BUILD)/plane/ir_peak
 
 # $(1) level, $(2) DEF, $(3) LEF files, $(4) power run, $(5) bump list, $(6) blocks as MASTER=RUN, $(7) output folder
