@@ -457,10 +457,12 @@ channel between the planes           2.16 um (at most 12 um)
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The slice's size (75,222 cells of its own against the
 limit of 38,000) is such a report, and stays open. One change has been made
-since the freeze: the clock gates of each egress bank's read and write clocks
-(section Memories, commit ad6096f), asked for by the slice's sign-off IR report
-(2.23% on VDD and 2.46% on VSS against 2.0%, at the egress banks, whose clock
-pins drew 5.7 mW each).
+since the freeze, in two steps: the clock gates of each memory's read and
+write clocks (section Memories), asked for by the slice's sign-off IR reports.
+The egress banks' (commit ad6096f) answered 2.23% on VDD and 2.46% on VSS
+against 2.0% at the egress banks, whose clock pins drew 5.7 mW each; the
+crosspoint banks' (commit de7ef00) answered 4.66% and 5.04% at the planes' pins
+once each plane counted with its own power.
 
 Floorplan
 ---------

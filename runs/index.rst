@@ -251,6 +251,61 @@ sign-off); hold is at the fast corner.
      - 0 (router); sign-off DRC unfinished
      - 75,261 (top's own)
      - n/r
+   * - 18-slice-signoff-gated-banks
+     - e2cf3ef
+     - slice
+     - whole sign-off, stopped in DRC to mend one slew pin
+     - n/r
+     - n/r
+     - n/r
+     - 806
+     - 0 (router); 69 of 265 windows clean
+     - 75,222 (top's own)
+     - n/r
+   * - 18-slice-signoff-gated-banks
+     - d0164c2
+     - slice
+     - whole sign-off; fails levels (the plane's run older than its RTL)
+     - +6.6 (sign-off)
+     - 0
+     - +2.4 (sign-off, FF)
+     - 806
+     - 0 (sign-off, 265 windows)
+     - 75,222 (top's own)
+     - n/r
+   * - 18-slice-signoff-gated-banks
+     - de7ef00
+     - plane
+     - whole sign-off, SIGNOFF PASS
+     - +49.1 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - n/r
+     - 0 (sign-off)
+     - 18,507
+     - 3,249
+   * - 18-slice-signoff-gated-banks
+     - e77ba24
+     - slice
+     - whole sign-off, stopped after IR; fails electrical (bank gate clock slew) and slack (-18.2)
+     - -18.2 (sign-off)
+     - -85.3
+     - n/r
+     - 277
+     - 0 (router)
+     - n/r
+     - n/r
+   * - 18-slice-signoff-gated-banks
+     - 1f20972
+     - slice
+     - whole sign-off; fails clocks (port skew), ir and size open
+     - +26.5 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 206
+     - 0 (sign-off, 265 windows)
+     - 75,222 (top's own)
+     - n/r
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.

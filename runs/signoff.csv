@@ -7,15 +7,36 @@ plane,bench_plane0_share_pct,25.13
 plane,bench_plane1_share_pct,25.03
 plane,bench_plane2_share_pct,24.95
 plane,bench_plane3_share_pct,24.89
-plane,cell_area_um2,3157.97
+plane,cell_area_um2,3248.6
 plane,core_area_um2,10201.5
 plane,die_area_um2,10660.5
 plane,excepted_endpoints,0
 plane,exceptions,5
-plane,hold_slack_ns,0.012639
+plane,hold_slack_ns,0.010147
 plane,period_ns,0.941
-plane,power_mw,74.2875
-plane,setup_slack_ns,0.099202
-plane,synth_cells,18518
-plane,timed_endpoints,27896
-plane,wire_length_um,229293
+plane,power_mw,37.8099
+plane,setup_slack_ns,0.049059
+plane,synth_cells,18507
+plane,timed_endpoints,27944
+plane,wire_length_um,230027
+slice,bench_cycles_per_cell,8.882
+slice,bench_latency_cycles,41
+slice,bench_peak_end_ns,3169.76
+slice,bench_peak_start_ns,1099.56
+slice,bench_plane0_share_pct,25.13
+slice,bench_plane1_share_pct,25.03
+slice,bench_plane2_share_pct,24.95
+slice,bench_plane3_share_pct,24.89
+slice,cell_area_um2,18452.4
+slice,core_area_um2,127695
+slice,die_area_um2,129321
+slice,excepted_endpoints,3624
+slice,exceptions,17
+slice,hold_slack_ns,0.00822
+slice,max_delays_ns,0.941
+slice,period_ns,0.941
+slice,power_mw,294.482
+slice,setup_slack_ns,0.026527
+slice,synth_cells,75309
+slice,timed_endpoints,156713
+slice,wire_length_um,1.67113e+06
