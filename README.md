@@ -107,6 +107,9 @@ Open, each with its figure above or in signoff/pending:
   their own (slice:clocks).
 - The slice's placed slack reads -51.7 ps on two out4_ready paths, over the
   -47 ps bar of placement; the routed slice passes.
+- No MBIST or TAP simulation of the project's own runs on the final netlists;
+  the sign-off's gatesim runs the bench, its MBIST and TAP runs included, on
+  them at both levels (24 items pass at each).
 - The project's own drop analysis (make ir-peak-slice) reads the slice at 1.885% and
   2.178% at 1.25 times peak with the planes at their own power, where the
   sign-off's reads 2.45% and 2.69% at the peak: the two differ at the planes'
