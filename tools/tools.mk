@@ -109,7 +109,7 @@ DESIGN_REPAIR_SETTINGS_slice = SLEW_MARGIN
 # $(1) level, $(2) top, $(3) constraints
 define place_level
 $(call place_to_global,$(1),$(2),$(3))
-	$(call flow_stage,$(1),3_4_place_resized,$(BUILD)/$(1)/stamps/3_3_place_gp,$(SCRIPTS)/resize.tcl,$(DESIGN_REPAIR_SETTINGS_$(1)),$(3))
+	$(call flow_stage,$(1),3_4_place_resized,$(BUILD)/$(1)/stamps/3_3_place_gp,$(SCRIPTS)/resize.tcl $(wildcard $(FLOW)/$(1)/post_resize.tcl),$(DESIGN_REPAIR_SETTINGS_$(1)) $(if $(wildcard $(FLOW)/$(1)/post_resize.tcl),POST_RESIZE_TCL SETUP_SLACK_MARGIN),$(3))
 	$(call flow_stage,$(1),3_5_place_dp,$(BUILD)/$(1)/stamps/3_4_place_resized,$(SCRIPTS)/detail_place.tcl,,$(3),do-3_place do-3_place.sdc)
 endef
 
