@@ -88,6 +88,7 @@ export BANK_FLAG_GAP = 1.62
 export EGRESS_READ_FENCE = 8.64 5.4
 export INGRESS_INPUT_FENCE = 3.24
 export EGRESS_OUTPUT_FENCE = 3.24
+export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_clock_tree.tcl
@@ -95,7 +96,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_clock_tree.tcl
 export CLOCK_TREE_SDC = $(FLOW_DIR)/../constraints/slice_flow.sdc
 export CLOCK_WIRE_LAYER = M5
 export BANK_MASTER = fakeregfile_64x64
-export BANK_CLOCK_LEAD = 2
+export BANK_CLOCK_LEAD = 3
 # the clock gate in front of each bank clock pin, and the size that it takes after the tree
 export BANK_CLOCK_GATE = ICGx*_ASAP7_75t_*
 export BANK_CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R

@@ -54,16 +54,21 @@ foreach net [get_nets -of_objects [register_clock_pins]] {
 puts "clock: [dict size $leaf_drivers] register leaves"
 
 # a leaf of its own for each bank clock pin, ahead of the registers' leaves
-# As in the plane, each pin gets a copy of the nearest register leaf buffer, here fed from the net
-# BANK_CLOCK_LEAD levels up the tree. One level clocked the banks 20 ps ahead of the registers at
-# the slow corner and 7 ps at the fast one, and 244 bank inputs still missed hold after repair.
-# Two levels gave 46 and 20 ps, left 46 bank inputs short of hold, and kept 54 ps of setup slack
-# on the paths into the banks. The walk stops below a cell that is no buffer.
+# As in the plane, each pin gets a copy of the nearest register leaf buffer, fed from a branch
+# buffer on the net BANK_CLOCK_LEAD levels up the tree. One level clocked the banks 20 ps ahead of
+# the registers at the slow corner and 7 ps at the fast one, and 244 bank inputs still missed hold
+# after repair. Two levels gave 46 and 20 ps, left 46 bank inputs short of hold, and kept 54 ps of
+# setup slack on the paths into the banks. The walk stops below a cell that is no buffer.
 # A bank clock pin behind its clock gate: the gate's clock pin gets the leaf copy, and the gate,
 # sized up, stands with it at the bank pin that it drives. ICGx1, as synthesized, clocked the banks
 # 90 ps after the registers at the slow corner (median), where the leaf copies had clocked them
 # 45 ps ahead. Fed straight from the net two levels up, the gates' clock pins read up to 352 ps of
 # slew at sign-off, against 320, once the tree had changed with the planes.
+# The copies hang on branch buffers, at most eight to each, and not on the tree's own net. Hung
+# straight on it, 28 copies across the spine loaded one BUFx12 of the fourth level, and the port
+# registers below it were clocked 40 to 63 ps after the port registers' mean at sign-off, against
+# 47 ps allowed. The branch buffer takes the place of one level of the walk.
+set copies [dict create]
 foreach iterm $::bank_clock_pins {
   set gate ""
   set target $iterm
@@ -96,6 +101,7 @@ foreach iterm $::bank_clock_pins {
   }
   set name "[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+  dict lappend copies $feed [list $buffer $x $y]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   if {$gate ne ""} {
@@ -105,9 +111,7 @@ foreach iterm $::bank_clock_pins {
   }
   foreach pin [$leaf getITerms] {
     set copy [$buffer findITerm [[$pin getMTerm] getName]]
-    if {[$pin isInputSignal]} {
-      $copy connect $feed
-    } elseif {[$pin isOutputSignal]} {
+    if {[$pin isOutputSignal]} {
       $copy connect $net
     }
   }
@@ -115,6 +119,51 @@ foreach iterm $::bank_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_$name, fed from [$feed getName]"
+}
+
+# branch buffers, each for up to eight copies along the spine
+set branch_size 8
+set branches 0
+dict for {feed group} $copies {
+  set group [lsort -real -index 1 $group]
+  set above [driver_of $feed]
+  if {$above ne "" && [is_buffer $above]} {
+    set master [$above getMaster]
+  } else {
+    set master [[lindex $group 0 0] getMaster]
+  }
+  for {set first 0} {$first < [llength $group]} {incr first $branch_size} {
+    set members [lrange $group $first [expr {$first + $branch_size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set branch [odb::dbInst_create $block $master clkbuf_bank_branch_$branches]
+    set net [odb::dbNet_create $block clknet_bank_branch_$branches]
+    $net setSigType CLOCK
+    foreach pin [$branch getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $feed
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $net
+      }
+    }
+    foreach member $members {
+      foreach pin [[lindex $member 0] getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $net
+        }
+      }
+    }
+    $branch setLocation [expr {round($x)}] [expr {round($y)}]
+    $branch setPlacementStatus PLACED
+    puts "clock: clkbuf_bank_branch_$branches ([$master getName]) for [llength $members] copies, fed from [$feed getName]"
+    incr branches
+  }
 }
 global_connect
 
@@ -138,9 +187,131 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# port delays from the tree's mean arrival, then repair at both corners
 detailed_placement
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(CLOCK_TREE_SDC)
+
+# registers on the data ports' paths, found through the logic between them and the ports
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach cell [all_registers -edge_triggered] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set found [dict create]
+  foreach direction {forward backward} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      if {[regexp {^(in|out)[0-9]} [$bterm getName]] && [$bterm getNet] ne "NULL"
+          && ([$bterm getIoType] eq "INPUT") == ($direction eq "forward")} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[dict exists $registers [$inst getName]]} {
+          if {![$iterm isClocked]} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach next [$inst getITerms] {
+          set onward [expr {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]}]
+          if {$onward && [$next getNet] ne "NULL"} {
+            lappend nets [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# port registers back within reach of the mean
+# Port budgets count from the port registers' mean clock arrival, and each port register must lie
+# within 5% of the period of it. The tree's branches end up to 55 ps apart here, so a port
+# register more than 20 ps from the mean moves to the register leaf within 40 um whose registers
+# arrive closest to the mean. A leaf takes four such registers at most, and only a leaf behind the
+# same clock gate, or behind none, serves.
+set port_clock_spread 20.0
+
+# net at the head of a net's buffer chain: the clock port's, or a clock gate's output
+proc clock_domain {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return [$net getName]
+    }
+    set net [input_net $driver]
+  }
+}
+
+set port_names [port_registers]
+set port_pins [lmap name $port_names {get_pins $name/CLK}]
+set mean [expr {[tcl::mathop::+ {*}[lmap pin $port_pins {get_property $pin arrival_max_rise}]] / [llength $port_pins]}]
+set leaf_arrivals [dict create]
+dict for {net driver} $leaf_drivers {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals]} {
+    dict set leaf_arrivals $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+}
+set moved 0
+set taken [dict create]
+foreach name $port_names pin $port_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {abs($arrival - $mean) <= $port_clock_spread} {
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm CLK]
+  set domain [clock_domain [$iterm getNet]]
+  lassign [center [$iterm getBBox]] x y
+  set best ""
+  dict for {net leaf_arrival} $leaf_arrivals {
+    lassign [center [[dict get $leaf_drivers $net] getBBox]] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 40 * [$block getDbUnitsPerMicron]
+        || ([dict exists $taken $net] && [dict get $taken $net] >= 4)
+        || [clock_domain $net] ne $domain} {
+      continue
+    }
+    if {$best eq "" || abs($leaf_arrival - $mean) < abs([dict get $leaf_arrivals $best] - $mean)} {
+      set best $net
+    }
+  }
+  if {$best eq "" || abs([dict get $leaf_arrivals $best] - $mean) >= abs($arrival - $mean)} {
+    puts [format "clock: port register %s at %+.1f ps from the mean, no nearer leaf" $name [expr {$arrival - $mean}]]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr taken $best
+  incr moved
+  puts [format "clock: port register %s at %+.1f ps from the mean, onto %s at %+.1f ps" $name \
+    [expr {$arrival - $mean}] [$best getName] [expr {[dict get $leaf_arrivals $best] - $mean}]]
+}
+puts [format "clock: %d port registers, mean arrival %.1f ps, %d moved" [llength $port_pins] $mean $moved]
+
+# port delays from the tree's mean arrival, then repair at both corners
 estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 repair_timing_helper
