@@ -3,9 +3,11 @@
 import csv
 import sys
 
-# Each bump feeds each M9 strap of its net under its pad (the list's straps) at three points, 6 um
-# apart along the strap, which is what a 16 um pad covers; the flow's IR scripts take the same points.
-OFFSETS = (-6.0, 0.0, 6.0)
+# Each bump feeds each M9 strap of its net under its pad (the list's straps) along the whole 16 um
+# that the pad covers: eight points 2 um apart, each a strap-wide square, so that the squares abut.
+# Three points 6 um apart read 0.25% more drop on VSS at the planes' pins. The flow's IR scripts
+# take the same points.
+OFFSETS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 
 
 def main(bump_file, out_file):

@@ -51,7 +51,7 @@ foreach net {VDD VSS} {
       lassign [split $line ,] bump_net x y pad straps
       if {$bump_net eq $net} {
         foreach strap_x $straps {
-          foreach dy {-6 0 6} {
+          foreach dy {-7 -5 -3 -1 1 3 5 7} {
             puts $sources "$strap_x, [expr {$y + $dy}], 1.0, $volts"
           }
         }
