@@ -188,5 +188,5 @@ M1, M2  horizontal  0.018      0.54           standard cell rails
 ======  ==========  =========  =============  ==================================
 
 Each plane is fed on its M6 supply pins from the M7 straps that cross it. In the
-sign-off's drop analysis each bump feeds the two M9 straps of its net under its
-pad at three points 6 um apart along each.
+drop analyses each bump feeds the two M9 straps of its net under its pad along
+the whole 16 um that the pad covers, at eight abutting points 2 um apart on each.

@@ -572,7 +572,7 @@ notch. M9 (vertical) and M8 (horizontal) are meshes tied to every bump, of
 straps 2 um wide, the deck's greatest width for both layers, VDD and VSS
 alternating 3.125 um apart. Each bump stands midway between a VDD and a VSS M9
 strap, so that two straps of its own net lie under its 16 um pad; those two
-feed it in the drop analysis. M7
+feed it in the drop analysis, along the 16 um that the pad covers. M7
 straps tie them to the planes' M6 straps and to the top's M5 and M6 grid. Each
 plane has M1 and M2 rails, M5 and M6 straps and supply pins on M6. Bank supply
 pins (M4) are tied by M5 straps over each bank. In the plane each bank gets a
@@ -653,11 +653,23 @@ timing view (about 213 ps at the slow corner), against the top's registers, so
 that a plane's registers and the top's are clocked alike. The 64 egress bank
 clock pins stand behind their clock gates, whose clock pins are held off the
 tree. Each gate then takes the place of a copy of its nearest register leaf
-buffer, fed from two levels up, is sized to ICGx4 and stands at its bank pin.
+buffer, is sized to ICGx4 and stands at its bank pin. The copies hang, eight at
+most, on branch buffers fed from three levels above that leaf, so that each of
+the tree's nets takes a few loads and not a wire to every bank of its side.
 Leaf copies fed from two levels up had clocked the banks about 45 ps ahead of
 the registers at the slow corner and 20 ps at the fast one; one level up, as in
 the plane, had left 244 bank inputs short of hold. The gates as synthesized
-(ICGx1) clocked the banks 90 ps after the registers.
+(ICGx1) clocked the banks 90 ps after the registers. Hung on the tree's own
+nets, 28 copies had loaded one buffer of the fourth level, and the port
+registers below it were clocked up to 63 ps after the port registers' mean.
+
+The port budgets count from the mean clock arrival at the port registers, the
+1,169 registers that a path from an ``in*`` or ``out*`` port reaches, and each of
+them must be clocked within 5% of the period of that mean. After the tree, a
+port register more than 20 ps from the mean is moved to the register leaf within
+40 um whose registers arrive closest to the mean. Only a leaf behind the same
+clock gate, or behind none, may take it, and a leaf takes four such registers
+at most.
 
 Setup is checked at SS, 0.63 V, 100 C with OCV, and hold also at FF. The budgets
 are the following:

@@ -306,6 +306,28 @@ sign-off); hold is at the fast corner.
      - 0 (sign-off, 265 windows)
      - 75,222 (top's own)
      - n/r
+   * - 19-slice-port-skew-and-pad-feeds
+     - 978766b
+     - slice
+     - placement, with setup repair after resizing
+     - -31.2
+     - -137.6
+     - n/a
+     - n/a
+     - n/a
+     - n/r
+     - n/r
+   * - 19-slice-port-skew-and-pad-feeds
+     - c49eb36
+     - slice
+     - whole sign-off; open: ir (tool row) and size
+     - +19.3 (sign-off)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 161
+     - 0 (sign-off, 265 windows)
+     - 75,222 (top's own)
+     - n/r
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.

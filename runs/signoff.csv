@@ -27,16 +27,16 @@ slice,bench_plane0_share_pct,25.13
 slice,bench_plane1_share_pct,25.03
 slice,bench_plane2_share_pct,24.95
 slice,bench_plane3_share_pct,24.89
-slice,cell_area_um2,18452.4
+slice,cell_area_um2,18142.7
 slice,core_area_um2,127695
 slice,die_area_um2,129321
 slice,excepted_endpoints,3624
 slice,exceptions,17
-slice,hold_slack_ns,0.00822
+slice,hold_slack_ns,0.009169
 slice,max_delays_ns,0.941
 slice,period_ns,0.941
-slice,power_mw,294.482
-slice,setup_slack_ns,0.026527
+slice,power_mw,294.511
+slice,setup_slack_ns,0.019263
 slice,synth_cells,75309
 slice,timed_endpoints,156713
-slice,wire_length_um,1.67113e+06
+slice,wire_length_um,1.66314e+06

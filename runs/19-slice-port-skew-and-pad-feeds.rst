@@ -1,0 +1,125 @@
+Slice: port register clocks, placement repair and the drop at the planes' pins
+=============================================================================
+
+Run 18 left the slice failing one sign-off check, the port skew of ``clk``
+(62.9 ps against 47.05 ps at the slow corner, 5 of 1,169 port registers), with
+its IR drop and size open. Its placed slack (-51.7 ps) was over the -47 ps bar
+of placement. Both were traced to their cause and mended, the slice was placed
+and routed again from the same netlist, and the whole sign-off ran on commit
+c49eb36.
+
+Port skew
+---------
+
+The port registers are the 1,169 registers that a path from an ``in*`` or
+``out*`` port reaches; the port budgets count from their mean clock arrival.
+Tracing each one's clock path on the routed slice of run 18 showed where the
+late ones hung (arrivals from the project's timing session on the sign-off's
+parasitics, slow corner, derates included, against the port registers' mean)::
+
+   below the tree net            port registers   from the mean
+   clknet_4_0_0_clk                           5   +86.1 to +89.7 ps
+   clknet_4_1__f_clk                        172   +35.4 to +62.5 ps
+   clknet_leaf_4_clk                        480    -7.5 to +11.0 ps
+   neither                                  512   -15.6 to  -5.2 ps
+
+Those two nets fed the leaf copies of the egress bank clock gates: 28 copies on
+``clknet_4_0_0_clk`` alone, a BUFx12 with 32 loads spread along the spine. The
+copies now hang on branch buffers, eight at most each, fed from one level
+higher than before, so that the banks keep their lead over the registers (nine
+branch buffers, six of them on a third-level net). After the tree, a port
+register more than 20 ps from the port registers' mean moves to the register
+leaf within 40 um whose registers arrive closest to the mean, behind the same
+clock gate or behind none, four to a leaf at most (commit 978766b).
+
+A first version took any leaf and hung 41 of ``u_egress4``'s output registers on
+one leaf behind an ingress row buffer's clock gate, which would have clocked
+them only when that row is written. The tree stage's log showed it before
+routing, and the script now compares the gate domains of the two nets.
+
+At the tree stage (placement parasitics) the port registers then lay within
+-22.5 and +24.6 ps of their mean, after 68 moves. The project's clock report of
+the routed slice reads a register skew of 91.8 ps at the slow corner, against
+142.1 ps in run 18.
+
+Placed slack
+------------
+
+The placed path ran from ``out4_ready`` to ``u_egress4.o_data[26]`` over 105 um of
+wire and back, because the placer had put the AO32 that joins the ready signal
+to the data beside the data's sources. The slice's resize stage now ends with a
+setup repair (``post_resize.tcl``); it found 3 failing endpoints at -58.2 ps
+and left none. The placed slack then reads -31.2 ps in func and mbist (9
+endpoints, ``u_egress7`` into ``u_ingress2.u_select.eg_return_q[60]``), within the
+-47 ps bar; the plane reads +80.7 ps.
+
+The drop at the planes' pins
+----------------------------
+
+Two things were found about the sign-off's figure at the planes' pins.
+
+Each bump had fed its two straps at three points 6 um apart, 12 of the 32 um2
+that the pad covers on them. It now feeds them at eight abutting points over the
+whole pad (commit c49eb36). On the routed slice of run 18 that took the planes'
+pins from 2.69% to 2.44% on VSS and from 2.45% to 2.40% on VDD.
+
+The analysis ties a hard block's pins to one node of the block, through a
+connection at the centre of each pin shape, and draws the block's whole current
+there. A plane's M6 supply straps are each one pin shape 134.5 um long in its
+abstract, so a fourteenth of a rail's current runs along each strap to its
+middle. Halving each layer's resistance in turn showed M6 and M8 carrying most
+of the drop at the planes' pins (17.1 mV on VSS falling to 13.5 mV with either).
+The sign-off's own drop script for run 18, run again by hand with the plane's
+M6 pin shapes cut into 5.4 um pieces, the metal unchanged, read::
+
+   plane pins, VSS   2.44% as one shape per strap    0.51% in 5.4 um pieces
+   plane pins, VDD   2.40%                            0.47%
+   the top's cells   1.70% (VSS), 1.39% (VDD)         1.50%, 1.12%
+
+So the figure follows how the abstract cuts its pins rather than the layout,
+and the slice:ir row now gives the analysis as its reason ('tool:'). The
+project's own analysis (make ir-peak-slice) stands in. Neither model draws the
+plane's current where its cells draw it, and no flat analysis of the slice with
+the planes' own grids was run.
+
+Whole sign-off on commit c49eb36
+--------------------------------
+
+The slice was placed, its tree built and routed again from the same netlist
+(global routing ended at 161 tracks of overflow, detailed routing at none), and
+the whole sign-off ran on it::
+
+   PASS  slack        63 of 63 items passed, 998 s
+   OPEN  ir           0 of 2 items passed, 1912 s
+           fail drop/VDD: 2.3999 % (at most 2), 16.8 mV at u_plane0 (69.414, 228.603) [open: tool: ...]
+           fail drop/VSS: 2.4373 % (at most 2), 17.1 mV at u_plane2 (69.414, 37.773) [open: tool: ...]
+   PASS  clocks       24 of 24 items passed, 2678 s
+           port_skew/func/SS/clk 0.032587 ns (at most 0.04705), u_egress4.s_head$_DFFE_PP_/CLK at 0.5427, mean 0.5101
+   PASS  drc          3 of 3 items passed, 3075 s
+   SIGNOFF OPEN slice (not signed off): 27 passed; open: size, ir
+
+======================================  =================  =================
+figure                                  run 18 (1f20972)   run 19 (c49eb36)
+======================================  =================  =================
+port skew of clk, SS                    62.9 ps, 5 over    32.6 ps, none over
+setup slack, SS (sign-off)              +26.5 ps           +19.3 ps
+hold slack, FF (sign-off)               +8.2 ps            +9.2 ps
+clock slew at a register, TT            45.4 ps            56.9 ps (60)
+register skew of clk, SS (own)          142.1 ps           91.8 ps
+placed slack, func and mbist            -51.7 ps           -31.2 ps
+drop at the planes' pins, VDD / VSS     2.45% / 2.69%      2.40% / 2.44%
+the top's own cells, VDD / VSS          n/r                1.60% / 1.84%
+own drop at 1.25 times peak, VDD / VSS  1.885% / 2.178%    1.914% / 2.006%
+power, workload                         294.5 mW           294.5 mW
+======================================  =================  =================
+
+The top's own cells read at most 1.84% on VSS (12.9 mV, the clock copy of bank
+(3, 4)'s write gate at 218.0, 82.6) and 1.60% on VDD in the same run. The
+project's flat timing of every mode and corner passes (setup +25.2 ps at SS in
+func and mbist, hold +9.2 ps at FF), as do the scan shift through the 56 chains
+and the four-state check on the final netlists. The mutant draw leaves
+survivors 1 and 96, as listed in 05-function-signoff.
+
+Not done: a flat drop analysis of the slice with the planes' own grids and
+cells, which would give the drop at the planes' cells without either model of
+a block's pins.
