@@ -450,3 +450,26 @@ SLICE_IR_DEF ?= $(BUILD)/slice/final/xbar_slice.def
 SLICE_IR_LEFS ?= $(SLICE_LEFS:$(BUILD)/plane/views_placed/%=$(BUILD)/plane/views/%)
 ir-peak-slice:
 	$(call ir_peak,slice,$(SLICE_IR_DEF),$(SLICE_IR_LEFS),$(SLICE_POWER_RUN),$(ROOT)/flow/slice/bumps.csv,xbar_plane=$(PLANE_POWER_RUN),$(BUILD)/slice/ir_peak)
+
+# the routed slice with each plane's own cells and supply wiring in place of its abstract, each cell at
+# its own level's run's power, against the two levels' shares added
+PLANE_FLAT_DEF ?= $(PLANE_FINAL)/xbar_plane.def
+SLICE_FLAT_IR_OUT ?= $(BUILD)/slice/ir_flat
+.PHONY: ir-flat-slice
+ir-flat-slice:
+	@mkdir -p $(SLICE_FLAT_IR_OUT)
+	@python3 $(ROOT)/scripts/ir_figures.py power --limits $(ROOT)/signoff/slice.limits.toml --scale $(IR_SCALE) \
+	  --layout $(SLICE_IR_DEF) --out $(SLICE_FLAT_IR_OUT)/slice_power.tsv $(SLICE_POWER_RUN)
+	@python3 $(ROOT)/scripts/ir_figures.py power --limits $(ROOT)/signoff/plane.limits.toml --scale $(IR_SCALE) \
+	  --layout $(PLANE_FINAL)/xbar_plane.def --out $(SLICE_FLAT_IR_OUT)/plane_power.tsv $(PLANE_POWER_RUN)
+	@python3 $(ROOT)/scripts/flat_def.py --block xbar_plane --block-def $(PLANE_FLAT_DEF) $(addprefix --lef ,$(SLICE_IR_LEFS)) \
+	  --top-power $(SLICE_FLAT_IR_OUT)/slice_power.tsv --block-power $(SLICE_FLAT_IR_OUT)/plane_power.tsv \
+	  --power-out $(SLICE_FLAT_IR_OUT)/power.tsv $(SLICE_IR_DEF) $(SLICE_FLAT_IR_OUT)/xbar_slice_flat.def
+	@IR_LIBS="$(call corner_libs,slice,TT)" IR_LEFS="$(SLICE_IR_LEFS)" IR_DEF=$(SLICE_FLAT_IR_OUT)/xbar_slice_flat.def \
+	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_POWER=$(SLICE_FLAT_IR_OUT)/power.tsv IR_SUPPLY=$(IR_SUPPLY) \
+	IR_BUMPS=$(ROOT)/flow/slice/bumps.csv IR_OUT=$(SLICE_FLAT_IR_OUT) \
+	$(PNR_EXE) -exit -no_splash -threads $(IR_THREADS) $(ROOT)/scripts/ir_peak.tcl > $(SLICE_FLAT_IR_OUT)/ir.log 2>&1 \
+	  || { grep -v STA-1212 $(SLICE_FLAT_IR_OUT)/ir.log | tail -5; exit 1; }
+	@python3 $(ROOT)/scripts/ir_figures.py report --limits $(ROOT)/signoff/slice.limits.toml \
+	  --limits $(ROOT)/signoff/plane.limits.toml --supply $(IR_SUPPLY) --scale $(IR_SCALE) \
+	  $(addprefix --group u_plane,$(addsuffix /,0 1 2 3)) $(SLICE_FLAT_IR_OUT)
