@@ -182,6 +182,9 @@ test-figures: final-plane plane-views
 	  PLANE_NETLIST=$(BUILD)/plane/place/xbar_plane.v CLOCK_DIR=../tests/clock_tree)
 	$(call expect_failure,flat-timing,$(MAKE) --no-print-directory flat-timing-plane \
 	  PLANE_NETLIST=$(BUILD)/plane/place/xbar_plane.v FLAT_DIR=../tests/flat_timing)
+	$(call expect_failure,flat-def,python3 scripts/flat_def.py --block xbar_plane \
+	  --block-def tests/cases/flat_block_wrong_size.def --lef $(PLANE_PLACED_VIEWS)/xbar_plane.lef \
+	  tests/cases/flat_top_one_block.def $(BUILD)/tests/flat_top.def)
 
 # the slice's power sources for sign-off, from the bump list (make bumps writes that)
 .PHONY: bump-sources

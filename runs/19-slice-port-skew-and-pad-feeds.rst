@@ -120,6 +120,29 @@ func and mbist, hold +9.2 ps at FF), as do the scan shift through the 56 chains
 and the four-state check on the final netlists. The mutant draw leaves
 survivors 1 and 96, as listed in 05-function-signoff.
 
-Not done: a flat drop analysis of the slice with the planes' own grids and
-cells, which would give the drop at the planes' cells without either model of
-a block's pins.
+Flat drop analysis
+------------------
+
+To read the drop without either model of a block's pins, the slice's routed
+DEF is flattened with the routed plane's (``scripts/flat_def.py``): each plane
+instance is replaced by the plane's 55,024 cells and its supply wiring, turned
+as the instance is, and each cell counts with its own level's power run at 1.25
+times the workload's peak (179.1 mW for the top's cells, 47.3 mW for each
+plane). The drop analysis then runs on the flat layout as on the slice (make
+ir-flat-slice), against the two levels' shares added (0.4% and 2.0% at the
+peak, 3% at 1.25 times, the specification's limit)::
+
+   static drop at 1.25 times the workload's peak power, VDD 0.7 V, limit 3%
+   net   drop (mV)  drop (%)  result  worst instance at (x, y) um
+   VDD       13.86     1.980  pass    u_plane0/u_bank0.u_ram (6.36, 247.63)
+   VSS       14.50     2.072  pass    u_plane2/u_bank0.u_ram (6.36, 18.74)
+
+The worst pins sit at the west bank of planes 0 and 2, next to the die edge.
+The top's own cells read at most 12.97 mV and 13.72 mV in the same run. Every
+one of the 546,456 cells has a voltage, and a plane's cells line up with its
+mirrored rails (checked for ``clkbuf_0_clk`` and ``u_bank0.u_ram`` of plane 0).
+A block DEF of the wrong size is refused (make test-figures, case flat-def).
+
+This analysis runs the flow's solver, not the sign-off's, with the platform's
+layer resistances and M8 and M9 at the extraction rules' values. It stands in
+for the sign-off's figure at the planes' pins in the pending row.

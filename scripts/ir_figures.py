@@ -60,32 +60,44 @@ def scaled_power(args):
     return 0
 
 
-def worst_pin(path, net, supply):
-    worst = None
+def worst_pins(path, net, supply, groups):
+    """The worst pin of the net, and of each group of instances named by a prefix."""
+    worst = {}
     with open(path, newline="") as table:
         for row in csv.DictReader(table, skipinitialspace=True):
             volts = float(row["Voltage"])
             drop = supply - volts if net == "VDD" else volts
-            if worst is None or drop > worst[0]:
-                worst = (drop, row["Instance"], float(row["X location"]), float(row["Y location"]))
-    if worst is None:
+            pin = (drop, row["Instance"], float(row["X location"]), float(row["Y location"]))
+            names = [None] + [prefix for prefix in groups if row["Instance"].startswith(prefix)]
+            for name in names:
+                if name not in worst or drop > worst[name][0]:
+                    worst[name] = pin
+    if None not in worst:
         raise SystemExit(f"{path}: no instance pins on {net}")
+    for prefix in groups:
+        if prefix not in worst:
+            raise SystemExit(f"{path}: no instance pins on {net} whose names begin with {prefix}")
     return worst
 
 
 def report(args):
     # A level's share of the drop is set at the peak workload, and static drop is linear in
     # current, so at a scaled power the share scales with it (0.4% at peak is 0.5% at 1.25 times).
-    limit = limits_of(args.limits)["limits"]["ir_drop_pct"] * args.scale
+    # With several levels' limits, as for a layout with its blocks' own cells, their shares add.
+    limit = sum(limits_of(path)["limits"]["ir_drop_pct"] for path in args.limits) * args.scale
     failed = False
     print(f"static drop at {args.scale:g} times the workload's peak power, VDD {args.supply:g} V, limit {limit:g}%")
     print(f"{'net':4}  {'drop (mV)':>9}  {'drop (%)':>8}  {'result':6}  worst instance at (x, y) um")
     for net in ("VDD", "VSS"):
-        drop, instance, x, y = worst_pin(args.folder / f"{net}.voltage.csv", net, args.supply)
+        worst = worst_pins(args.folder / f"{net}.voltage.csv", net, args.supply, args.group)
+        drop, instance, x, y = worst[None]
         percent = 100.0 * drop / args.supply
         result = "pass" if percent <= limit else "FAIL"
         failed |= result == "FAIL"
         print(f"{net:4}  {drop * 1e3:9.2f}  {percent:8.3f}  {result:6}  {instance} ({x:.2f}, {y:.2f})")
+        for prefix in args.group:
+            drop, instance, x, y = worst[prefix]
+            print(f"      {drop * 1e3:9.2f}  {100.0 * drop / args.supply:8.3f}  {'':6}  {prefix}*: {instance} ({x:.2f}, {y:.2f})")
     return 1 if failed else 0
 
 
@@ -105,7 +117,10 @@ def main():
     power.set_defaults(action=scaled_power)
 
     drop = commands.add_parser("report", help="worst drop of VDD and VSS against ir_drop_pct")
-    drop.add_argument("--limits", required=True, help="the level's sign-off limits ([limits] ir_drop_pct)")
+    drop.add_argument("--limits", action="append", required=True,
+                      help="the level's sign-off limits ([limits] ir_drop_pct); several add up")
+    drop.add_argument("--group", action="append", default=[], metavar="PREFIX",
+                      help="also give the worst pin of the instances whose names begin with PREFIX")
     drop.add_argument("--supply", type=float, required=True, help="VDD in V")
     drop.add_argument("--scale", type=float, required=True)
     drop.add_argument("folder", type=pathlib.Path, help="where ir_peak.tcl wrote NET.voltage.csv")

@@ -46,6 +46,7 @@ below and in signoff/pending.
 | static IR drop at 1.25 times peak, plane | 0.5% share of 3% | 0.410% VDD at clkbuf_0_clk (68.42, 41.85), 0.430% VSS at rebuffer2081 (59.08, 56.70) | make ir-peak-plane | de7ef00 |
 | static IR drop at peak, slice (bumps to the planes' pins) | 2.0% | 2.40% VDD at u_plane0, 2.44% VSS at u_plane2 as the sign-off reads a plane's pins; the top's own cells 1.60% and 1.84% (sign-off, workload, each plane at its own run's 37.8 mW; open, 'tool:' row) | 19-slice-port-skew-and-pad-feeds | c49eb36 |
 | static IR drop at 1.25 times peak, slice | 2.5% share of 3% | 1.914% VDD at PHY_EDGE_ROW_302_14_Left_3103 (217.73, 82.89), 2.006% VSS at PHY_EDGE_ROW_301_14_Left_3102 (217.73, 82.62), each plane at its own run's power (the project's own analysis, standing in for the sign-off's) | make ir-peak-slice | c49eb36 |
+| static IR drop at 1.25 times peak, slice flattened with the planes' own cells and grids | 3% (the levels' shares added) | 1.980% VDD at u_plane0/u_bank0.u_ram (6.36, 247.63), 2.072% VSS at u_plane2/u_bank0.u_ram (6.36, 18.74); the top's own cells 1.853% and 1.960% (the project's own analysis) | make ir-flat-slice | c49eb36 |
 | SLVT share, each level | 32% at most | 0% (RVT and LVT only), plane and routed slice | make slvt-plane slvt-slice | de7ef00, c49eb36 |
 | plain channels around the planes | 12 um at most | 2.15 um between the planes, 1.10 um to the die edge | make channels-slice | c49eb36 |
 | clock skew and insertion, plane | figure only | registers: 19.3 ps skew, 248.9 ps mean insertion at SS, 25.8 ps and 141.7 ps at FF; banks 188.7 ps and 102.7 ps | make clock-tree-plane | de7ef00 |
@@ -104,9 +105,10 @@ Open, each with its figure above or in signoff/pending:
   centre of each of the block's pin shapes, so the figure follows how the
   plane's abstract cuts its M6 straps: with the same straps cut into 5.4 um
   pin shapes it read 0.51% and 0.47% (run 19). The top's own cells read at most
-  1.84% and 1.60% in the sign-off. The project's own analysis (make
-  ir-peak-slice) stands in and passes at 1.25 times peak; no flat analysis of
-  the slice with the planes' own grids has been run.
+  1.84% and 1.60% in the sign-off. The project's flat analysis of the slice
+  with the planes' own cells and grids (make ir-flat-slice) stands in: at 1.25
+  times peak it reads 1.980% and 2.072% at worst, at a plane's west bank,
+  against the 3% that the two levels' shares add up to.
 - The top's own logic is 75,222 cells against 19,000 planned and the locked
   limit of 38,000 (slice:size).
 - Mutant survivors 1 and 96 at the slice and 90 and 95 at the plane stay
@@ -140,7 +142,9 @@ from the instance power of a sign-off run on the same DEF: the level's whole
 run (build/signoff/plane, build/slice/signoff), or one made with `--only power`
 and named by PLANE_POWER_RUN or SLICE_POWER_RUN.
 The slice's targets for the clock tree, flat timing and IR drop read the routed
-slice. `make test-figures` shows every script refusing a bad input from
+slice. `make ir-flat-slice` flattens the routed slice with the routed plane's
+cells and supply wiring and gives the drop of the whole against the two levels'
+shares added. `make test-figures` shows every script refusing a bad input from
 tests/cases. `make scan-shift-slice` and `make xcheck-final-plane
 xcheck-final-slice` run the scan shift and the four-state check after reset on
 the final netlists.
