@@ -46,7 +46,7 @@ below and in signoff/pending.
 | static IR drop at 1.25 times peak, plane | 0.5% share of 3% | 0.410% VDD at clkbuf_0_clk (68.42, 41.85), 0.430% VSS at rebuffer2081 (59.08, 56.70) | make ir-peak-plane | de7ef00 |
 | static IR drop at peak, slice (bumps to the planes' pins) | 2.0% | 2.40% VDD at u_plane0, 2.44% VSS at u_plane2 as the sign-off reads a plane's pins; the top's own cells 1.60% and 1.84% (sign-off, workload, each plane at its own run's 37.8 mW; open, 'tool:' row) | 19-slice-port-skew-and-pad-feeds | c49eb36 |
 | static IR drop at 1.25 times peak, slice | 2.5% share of 3% | 1.914% VDD at PHY_EDGE_ROW_302_14_Left_3103 (217.73, 82.89), 2.006% VSS at PHY_EDGE_ROW_301_14_Left_3102 (217.73, 82.62), each plane at its own run's power (the project's own analysis, standing in for the sign-off's) | make ir-peak-slice | c49eb36 |
-| static IR drop at 1.25 times peak, slice flattened with the planes' own cells and grids | 3% (the levels' shares added) | 1.980% VDD at u_plane0/u_bank0.u_ram (6.36, 247.63), 2.072% VSS at u_plane2/u_bank0.u_ram (6.36, 18.74); the top's own cells 1.853% and 1.960% (the project's own analysis) | make ir-flat-slice | c49eb36 |
+| static IR drop at 1.25 times peak, slice flattened with the planes' own cells and grids | 3% (the levels' shares added) | 1.980% VDD at u_plane0/u_bank0.u_ram (6.36, 247.63), 2.072% VSS at u_plane2/u_bank0.u_ram (6.36, 18.74); the top's own cells 1.853% and 1.960% (the project's own analysis) | make ir-flat-slice | a982ae4, on the layout of c49eb36 |
 | SLVT share, each level | 32% at most | 0% (RVT and LVT only), plane and routed slice | make slvt-plane slvt-slice | de7ef00, c49eb36 |
 | plain channels around the planes | 12 um at most | 2.15 um between the planes, 1.10 um to the die edge | make channels-slice | c49eb36 |
 | clock skew and insertion, plane | figure only | registers: 19.3 ps skew, 248.9 ps mean insertion at SS, 25.8 ps and 141.7 ps at FF; banks 188.7 ps and 102.7 ps | make clock-tree-plane | de7ef00 |
