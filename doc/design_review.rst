@@ -72,7 +72,9 @@ column names the run that covers it.
        top's power, so each bank's read and write clocks are gated by their
        enables.
      - IR estimate of the first placement run, ``signoff`` ``ir`` at both
-       levels (runs 13-plane-bank-straps and 18-slice-signoff-gated-banks)
+       levels (runs 13-plane-bank-straps, 18-slice-signoff-gated-banks and
+       19-slice-port-skew-and-pad-feeds), and the flat drop analysis of the
+       slice with the planes' own cells (``make ir-flat-slice``)
    * - R6
      - A core reset during MBIST left the request from ``tck`` half done. The
        held request started the test again after the reset, or the aborted test
