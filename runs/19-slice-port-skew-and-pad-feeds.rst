@@ -27,7 +27,7 @@ Those two nets fed the leaf copies of the egress bank clock gates: 28 copies on
 ``clknet_4_0_0_clk`` alone, a BUFx12 with 32 loads spread along the spine. The
 copies now hang on branch buffers, eight at most each, fed from one level
 higher than before, so that the banks keep their lead over the registers (nine
-branch buffers, six of them on a third-level net). After the tree, a port
+branch buffers, all on nets of the third level). After the tree, a port
 register more than 20 ps from the port registers' mean moves to the register
 leaf within 40 um whose registers arrive closest to the mean, behind the same
 clock gate or behind none, four to a leaf at most (commit 978766b).
