@@ -186,26 +186,35 @@ final-slice: route-slice
 	@for kind in odb def v sdc gds; do cmp -s $(call orfs_results,slice)/6_final.$$kind $(SLICE_FINAL)/xbar_slice.$$kind \
 	  || cp $(call orfs_results,slice)/6_final.$$kind $(SLICE_FINAL)/xbar_slice.$$kind; done
 
-# the routed plane as the slice sees it: abstract, and a timing view for each corner from a session of
-# its own, without the driving cells
-# $(1) library corner, $(2) view
+# a routed level's abstract, and a timing view for each corner from a session of its own, without
+# the driving cells; the slice's views hold each plane's view of the same corner
+# $(1) level, $(2) top, $(3) library corner, $(4) view, $(5) libraries
 define corner_view
-	@VIEW_LIBS="$(call corner_libs,plane,$(1)) $(LIB_DIR)/fakeregfile_128x64.lib" VIEW_DB=$(PLANE_FINAL)/xbar_plane.odb \
-	VIEW_TOP=xbar_plane VIEW_NAME=xbar_plane_$(2) VIEW_SDC=$(ROOT)/constraints/plane.sdc \
+	@VIEW_LIBS="$(5)" VIEW_DB=$(BUILD)/$(1)/final/$(2).odb \
+	VIEW_TOP=$(2) VIEW_NAME=$(2)_$(4) VIEW_SDC=$(ROOT)/constraints/$(1).sdc \
 	VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	VIEW_LEF=$(if $(filter SS,$(1)),xbar_plane.lef) VIEW_DIR=$(BUILD)/plane/views \
-	$(STAGE) $(BUILD)/plane/stamps/views_$(2) $(BUILD)/plane/views/xbar_plane_$(2).lib \
-	  $(BUILD)/plane/stamps/6_1_fill $(TOOLS)/block_views.tcl $(call sdc_files,plane) -- \
-	  sh -c '$(PNR_EXE) -exit -no_splash $(TOOLS)/block_views.tcl > $(BUILD)/plane/views/views_$(2).log 2>&1 \
-	    || { tail -20 $(BUILD)/plane/views/views_$(2).log; exit 1; }'
+	VIEW_LEF=$(if $(filter SS,$(3)),$(2).lef) VIEW_DIR=$(BUILD)/$(1)/views \
+	$(STAGE) $(BUILD)/$(1)/stamps/views_$(4) $(BUILD)/$(1)/views/$(2)_$(4).lib \
+	  $(BUILD)/$(1)/stamps/6_1_fill $(TOOLS)/block_views.tcl $(call sdc_files,$(1)) $(6) -- \
+	  sh -c '$(PNR_EXE) -exit -no_splash $(TOOLS)/block_views.tcl > $(BUILD)/$(1)/views/views_$(4).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/views/views_$(4).log; exit 1; }'
 endef
 
-.PHONY: views-plane
+plane_view_libs = $(call corner_libs,plane,$(1)) $(LIB_DIR)/fakeregfile_128x64.lib
+slice_view_libs = $(call corner_libs,slice,$(1)) $(LIB_DIR)/fakeregfile_64x64.lib $(PLANE_VIEWS)/xbar_plane_$(2).lib
+
+.PHONY: views-plane views-slice
 views-plane: final-plane
 	@mkdir -p $(BUILD)/plane/views
-	$(call corner_view,SS,ss)
-	$(call corner_view,TT,tt)
-	$(call corner_view,FF,ff)
+	$(call corner_view,plane,xbar_plane,SS,ss,$(call plane_view_libs,SS))
+	$(call corner_view,plane,xbar_plane,TT,tt,$(call plane_view_libs,TT))
+	$(call corner_view,plane,xbar_plane,FF,ff,$(call plane_view_libs,FF))
+
+views-slice: final-slice views-plane
+	@mkdir -p $(BUILD)/slice/views
+	$(call corner_view,slice,xbar_slice,SS,ss,$(call slice_view_libs,SS,ss),$(PLANE_VIEWS)/xbar_plane_ss.lib)
+	$(call corner_view,slice,xbar_slice,TT,tt,$(call slice_view_libs,TT,tt),$(PLANE_VIEWS)/xbar_plane_tt.lib)
+	$(call corner_view,slice,xbar_slice,FF,ff,$(call slice_view_libs,FF,ff),$(PLANE_VIEWS)/xbar_plane_ff.lib)
 
 # the placed plane's abstract and slow timing view, without the driving cells, apart from the
 # routed plane's views that the slice and sign-off read
