@@ -4,9 +4,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := plane slice
 
-.PHONY: all ci test function early signoff doc-pictures
+.PHONY: all ci test function early signoff doc-pictures handoff
 
-all: place-slice
+all: handoff
 
 include tools/tools.mk
 include model/model.mk
@@ -92,6 +92,23 @@ spef-plane: final-plane
 
 spef-slice: views-plane
 	$(call extract,$(SLICE_FINAL)/xbar_slice.def,$(ROUTED_SLICE_LEFS),$(SLICE_SPEF))
+
+# what chip integration takes of each level: GDS, abstract, a timing view for each corner, the
+# final netlist, parasitics and the constraints of every mode
+HANDOFF = $(BUILD)/handoff
+handoff: views-plane views-slice spef-plane spef-slice
+	@set -e; for level in plane slice; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final/xbar_$$level.gds $(BUILD)/$$level/final/xbar_$$level.v $(HANDOFF)/$$level/; \
+	  python3 scripts/lef_outline.py --die "$$(sed -n 's/^export DIE_AREA *= *//p' flow/$$level/config.mk)" \
+	    $(BUILD)/$$level/views/xbar_$$level.lef $(HANDOFF)/$$level/xbar_$$level.lef; \
+	  cp $(BUILD)/$$level/views/xbar_$${level}_ss.lib \
+	    $(BUILD)/$$level/views/xbar_$${level}_tt.lib $(BUILD)/$$level/views/xbar_$${level}_ff.lib $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/parasitics/xbar_$$level.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.sdc constraints/$${level}_drivers.sdc $(HANDOFF)/$$level/; \
+	done
+	@cp doc/integration.rst signoff/slice_bumps.toml flow/slice/bumps.csv $(HANDOFF)/slice/
+	@ls -l $(HANDOFF)/plane $(HANDOFF)/slice
 
 # Liberty of a level at one corner (SS or FF); the banks have a typical view only
 plane_corner_libs = $(call corner_libs,plane,$(1)) $(LIB_DIR)/fakeregfile_128x64.lib
@@ -185,6 +202,8 @@ test-figures: final-plane plane-views
 	$(call expect_failure,flat-def,python3 scripts/flat_def.py --block xbar_plane \
 	  --block-def tests/cases/flat_block_wrong_size.def --lef $(PLANE_PLACED_VIEWS)/xbar_plane.lef \
 	  tests/cases/flat_top_one_block.def $(BUILD)/tests/flat_top.def)
+	$(call expect_failure,lef-outline,python3 scripts/lef_outline.py --die "$(call config_value,slice,DIE_AREA)" \
+	  tests/cases/lef_pin_in_notch.lef $(BUILD)/tests/lef_pin_in_notch.lef)
 
 # the slice's power sources for sign-off, from the bump list (make bumps writes that)
 .PHONY: bump-sources
