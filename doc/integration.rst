@@ -10,6 +10,40 @@ at RTL freeze (*Cardamom-XBAR specification*, section Floorplan).
 The slice is delivered as GDS, LEF, Liberty, netlist, SPEF and SDC, with the pin
 order below and the bump and strap map.
 
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - GDS
+     - the slice with the four planes' layout merged in, and the plane alone
+   * - LEF
+     - pins, supply pins (M9 straps at the slice, M6 straps at the plane) and
+       obstructions on every layer. The slice's obstructions cover the L only,
+       so the notch is free for the PCS.
+   * - Liberty
+     - one view for each of SS, TT and FF, each written with only that corner's
+       libraries loaded, from the functional constraints without driving cells,
+       with parasitics extracted from the routed layout. The slice's views read
+       the plane's view of the same corner.
+   * - netlist, SPEF
+     - the final netlist and the parasitics extracted from the routed DEF
+   * - SDC
+     - the constraints of every mode (``func``, ``shift`` or ``mbist``, chosen by
+       the ``SIGNOFF_MODE`` environment variable, ``func`` by default) and the
+       port drivers in a file of their own
+
+The Liberty views give only the timing seen at the ports: the setup and hold of
+each input and the clock-to-output of each output. Paths between registers
+inside the slice are timed by its sign-off and by the flat analysis of the
+whole slice.
+
 PCS-edge pin order
 ------------------
 
