@@ -328,6 +328,17 @@ sign-off); hold is at the fast corner.
      - 0 (sign-off, 265 windows)
      - 75,222 (top's own)
      - n/r
+   * - 20-handoff-views
+     - 5f6b2db
+     - both
+     - hand-off views; sign-off ir run again on the layout of c49eb36, unchanged
+     - +21.3 (slice view session)
+     - n/r
+     - +12.2 (slice view session, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.

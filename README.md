@@ -44,7 +44,7 @@ below and in signoff/pending.
 | detailed routing, slice | 0 violations | 0, and 0 after the routed repair | 19-slice-port-skew-and-pad-feeds | c49eb36 |
 | static IR drop at peak, plane | 0.4% | 0.23% VDD, 0.27% VSS (sign-off, workload) | 18-slice-signoff-gated-banks | de7ef00 |
 | static IR drop at 1.25 times peak, plane | 0.5% share of 3% | 0.410% VDD at clkbuf_0_clk (68.42, 41.85), 0.430% VSS at rebuffer2081 (59.08, 56.70) | make ir-peak-plane | de7ef00 |
-| static IR drop at peak, slice (bumps to the planes' pins) | 2.0% | 2.40% VDD at u_plane0, 2.44% VSS at u_plane2 as the sign-off reads a plane's pins; the top's own cells 1.60% and 1.84% (sign-off, workload, each plane at its own run's 37.8 mW; open, 'tool:' row) | 19-slice-port-skew-and-pad-feeds | c49eb36 |
+| static IR drop at peak, slice (bumps to the planes' pins) | 2.0% | 2.40% VDD at u_plane0, 2.44% VSS at u_plane2 as the sign-off reads a plane's pins; the top's own cells 1.60% and 1.84% (sign-off, workload, each plane at its own run's 37.8 mW; open, 'tool:' row); unchanged when run again alone | 19-slice-port-skew-and-pad-feeds, 20-handoff-views | c49eb36 |
 | static IR drop at 1.25 times peak, slice | 2.5% share of 3% | 1.914% VDD at PHY_EDGE_ROW_302_14_Left_3103 (217.73, 82.89), 2.006% VSS at PHY_EDGE_ROW_301_14_Left_3102 (217.73, 82.62), each plane at its own run's power (the project's own analysis, standing in for the sign-off's) | make ir-peak-slice | c49eb36 |
 | static IR drop at 1.25 times peak, slice flattened with the planes' own cells and grids | 3% (the levels' shares added) | 1.980% VDD at u_plane0/u_bank0.u_ram (6.36, 247.63), 2.072% VSS at u_plane2/u_bank0.u_ram (6.36, 18.74); the top's own cells 1.853% and 1.960% (the project's own analysis) | make ir-flat-slice | a982ae4, on the layout of c49eb36 |
 | SLVT share, each level | 32% at most | 0% (RVT and LVT only), plane and routed slice | make slvt-plane slvt-slice | de7ef00, c49eb36 |
@@ -85,6 +85,10 @@ Closed:
   with the planes' netlists, the scan shift through its 56 chains and the
   four-state check on the final netlists, the SLVT share, the channels, and
   the drop at 1.25 times peak power (runs/19-slice-port-skew-and-pad-feeds.rst).
+- Hand-off views of both levels (`make handoff`): GDS, LEF, netlist, SPEF,
+  constraints, and a Liberty view for each of SS, TT and FF written in a
+  session of its own; the slice's LEF leaves the notch free
+  (runs/20-handoff-views.rst, commit 5f6b2db).
 - MBIST and TAP simulation on the final netlists: the sign-off's gatesim runs
   every bench run on the final netlists of both levels (test=mbist,
   mbist_fault, mbist_stall, mbist_reset and reset_tap among the 24 items, all
@@ -101,7 +105,7 @@ Open, each with its figure above or in signoff/pending:
 
 - Slice sign-off, IR drop at the planes' pins (slice:ir, a 'tool:' row): the
   sign-off reads 2.40% (VDD) and 2.44% (VSS) at the planes' pins against the
-  top's 2.0% share. Its analysis draws a hard block's whole current at the
+  top's 2.0% share, the same when run again alone on the same layout (run 20). Its analysis draws a hard block's whole current at the
   centre of each of the block's pin shapes, so the figure follows how the
   plane's abstract cuts its M6 straps: with the same straps cut into 5.4 um
   pin shapes it read 0.51% and 0.47% (run 19). The top's own cells read at most
@@ -124,7 +128,9 @@ the plane to GDS and writes its views, `make place-slice` places the slice
 on the routed plane's views, `make cts-slice` builds its clock tree, `make
 route-slice` routes it (detailed routing starts only below 2,000 tracks of
 global-route overflow, and timing is repaired once more on the routed slice),
-`make final-slice` writes its GDS, `make placed-timing-plane
+`make final-slice` writes its GDS, `make views-slice` its abstract and
+timing views, `make handoff` (also plain `make`) collects the views of both
+levels in build/handoff, `make placed-timing-plane
 placed-timing-slice` reads the placed slack by mode, `make signoff` runs the
 whole sign-off of both levels, `make model` runs the protocol
 models (outside CI; it installs the Murphi compiler from Debian), and `make
