@@ -105,9 +105,10 @@ Open, each with its figure above or in signoff/pending:
 
 - Slice sign-off, IR drop at the planes' pins (slice:ir, a 'tool:' row): the
   sign-off reads 2.40% (VDD) and 2.44% (VSS) at the planes' pins against the
-  top's 2.0% share, the same when run again alone on the same layout (run 20). Its analysis draws a hard block's whole current at the
-  centre of each of the block's pin shapes, so the figure follows how the
-  plane's abstract cuts its M6 straps: with the same straps cut into 5.4 um
+  top's 2.0% share, the same when run again alone on the same layout (run
+  20). Its analysis draws a hard block's whole current at the centre of each
+  of the block's pin shapes, so the figure follows how the plane's abstract
+  cuts its M6 straps: with the same straps cut into 5.4 um
   pin shapes it read 0.51% and 0.47% (run 19). The top's own cells read at most
   1.84% and 1.60% in the sign-off. The project's flat analysis of the slice
   with the planes' own cells and grids (make ir-flat-slice) stands in: at 1.25
