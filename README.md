@@ -13,7 +13,7 @@ scan and clock gating. The design is described in doc/specification.rst,
 doc/interface.rst and doc/integration.rst; the review of the plan is
 doc/design_review.rst.
 
-![The slice after detailed placement: four planes facing the spine, 32 egress banks in staggered rows, the hub under the PCS notch](doc/pictures/slice_placed.png)
+![The routed slice of commit c49eb36: four planes facing the spine, 32 egress banks in staggered rows, the hub under the PCS notch](doc/pictures/slice_routed.png)
 
 ## Targets
 
@@ -62,7 +62,7 @@ and has its GDS, and its whole sign-off (run 19, commit c49eb36) ends SIGNOFF
 OPEN: 27 checks pass, DRC, LVS, clocks, slack and electrical among them, and
 the IR drop at the planes' pins and the top's size are open.
 
-![The slice routed](doc/pictures/slice_routed.png)
+![The slice after detailed placement](doc/pictures/slice_placed.png)
 
 Closed:
 
