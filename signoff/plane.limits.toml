@@ -27,3 +27,7 @@ name = ["clk"]
 modes = ["func", "mbist"]
 period_ns = 0.941
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 10661

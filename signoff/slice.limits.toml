@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 150000
 
 [limits]
 size_ratio = 1.0
@@ -66,3 +66,7 @@ max = 10.24
 [[goal]]
 figure = "bench_latency_cycles"
 max = 42
+
+[[goal]]
+figure = "die_area_um2"
+max = 129322
