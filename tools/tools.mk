@@ -315,12 +315,13 @@ endef
 eqcheck-plane: place-plane
 	$(call eqcheck_plane,$(BUILD)/plane/place/xbar_plane.odb,$(BUILD)/plane/eqcheck)
 
-# floorplan and scan rules on a placed level
+# floorplan and scan rules on a placed or final level
 # $(1) level, $(2) database, $(3) extra settings
+check_log = $(BUILD)/$(1)/check_$(notdir $(patsubst %/,%,$(dir $(2)))).log
 define check_floorplan
 	@CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_CONFIG=$(ROOT)/flow/$(1)/config.mk $(3) \
-	$(PNR_EXE) -exit -no_splash $(ROOT)/scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_$(notdir $(2)).log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|SKIP)|failed$$' $(BUILD)/$(1)/check_$(notdir $(2)).log; exit $$status
+	$(PNR_EXE) -exit -no_splash $(ROOT)/scripts/check_floorplan.tcl > $(call check_log,$(1),$(2)) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|SKIP)|failed$$' $(call check_log,$(1),$(2)); exit $$status
 endef
 
 .PHONY: check-plane check-slice
@@ -329,6 +330,13 @@ check-plane: place-plane
 
 check-slice: place-slice
 	$(call check_floorplan,slice,$(BUILD)/slice/place/xbar_slice.odb)
+
+.PHONY: check-final-plane check-final-slice
+check-final-plane: final-plane
+	$(call check_floorplan,plane,$(PLANE_FINAL)/xbar_plane.odb)
+
+check-final-slice: final-slice
+	$(call check_floorplan,slice,$(SLICE_FINAL)/xbar_slice.odb)
 
 # continuous integration: the plane through global placement, its checks and its equivalence, and
 # the DEF of that placement for the early sign-off
@@ -433,7 +441,7 @@ IR_SCALE = 1.25
 IR_SUPPLY = 0.7
 IR_THREADS = 4
 PLANE_POWER_RUN ?= $(BUILD)/signoff/plane
-SLICE_POWER_RUN ?= $(BUILD)/slice/signoff
+SLICE_POWER_RUN ?= $(BUILD)/signoff/slice
 PLANE_IR_OUT ?= $(BUILD)/plane/ir_peak
 
 # $(1) level, $(2) DEF, $(3) LEF files, $(4) power run, $(5) bump list, $(6) blocks as MASTER=RUN, $(7) output folder
