@@ -30,10 +30,26 @@ early-slice: synth-slice
 ci: function ci-flow early
 test: ci
 
-# every check at every level, plane first
-signoff: views-plane final-slice
-	$(SIGNOFF) run signoff/plane.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_CORES)
+# every check at every level: the sign-off of the plane, then of the slice, then the project's own
+# scripts on the final layouts and netlists
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_SCRIPTS = check-final-plane check-final-slice scan-shift-plane scan-shift-slice \
+  xcheck-final-plane xcheck-final-slice flat-timing-plane flat-timing-slice slvt-plane slvt-slice \
+  utilization-plane channels-slice ir-peak-plane ir-peak-slice ir-flat-slice clock-tree-plane clock-tree-slice
+.PHONY: signoff signoff-plane signoff-slice
+signoff: signoff-plane signoff-slice $(SIGNOFF_SCRIPTS)
+
+signoff-plane: views-plane
+	$(SIGNOFF) run signoff/plane.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/plane
+
+# one whole sign-off at a time
+signoff-slice: views-plane final-slice signoff-plane
+	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/slice
+
+# Under make signoff the scripts wait for both runs, since the drop scripts read their instance power.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(SIGNOFF_SCRIPTS): signoff-slice
+endif
 
 # the pictures in doc/pictures, copied from the layout pictures of the last placement
 doc-pictures: pictures-plane pictures-slice congestion-slice

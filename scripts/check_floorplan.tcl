@@ -132,7 +132,7 @@ proc core_area {} {
   return $area
 }
 
-# loads of a net, followed through buffers and inverters that the flow may add
+# loads of a net, followed through buffers, hold buffers and inverters that the flow may add
 proc follow_loads {net} {
   set loads {}
   if {$net eq "NULL"} {
@@ -144,7 +144,7 @@ proc follow_loads {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} {
           lappend loads {*}[follow_loads [$out getNet]]
