@@ -51,11 +51,18 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 $(SIGNOFF_SCRIPTS): signoff-slice
 endif
 
-# the pictures in doc/pictures, copied from the layout pictures of the last placement
-doc-pictures: pictures-plane pictures-slice congestion-slice
+# the pictures in doc/pictures, copied from the layout pictures of the last placement, and the
+# routed slice with its cells coloured by unit
+doc-pictures: pictures-plane pictures-slice congestion-slice picture-slice-units
 	cp build/plane/pictures/small.png doc/pictures/plane_placed.png
 	cp build/slice/pictures/small.png doc/pictures/slice_placed.png
 	cp build/slice/pictures/overflow.png doc/pictures/slice_overflow.png
+
+.PHONY: picture-slice-units
+picture-slice-units: final-slice views-plane
+	python3 scripts/slice_picture.py $(SLICE_FINAL)/xbar_slice.def $(SLICE_FINAL)/xbar_slice.v \
+	  doc/pictures/slice_units.png $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/fakeregfile_64x64.lef $(PLANE_VIEWS)/xbar_plane.lef
 
 # physical figures of both levels, from the DEFs and final netlists
 OPENROAD ?= openroad

@@ -13,7 +13,7 @@ scan and clock gating. The design is described in doc/specification.rst,
 doc/interface.rst and doc/integration.rst; the review of the plan is
 doc/design_review.rst.
 
-![The routed slice of commit c49eb36: four planes facing the spine, 32 egress banks in staggered rows, the hub under the PCS notch](doc/pictures/slice_routed.png)
+![The routed slice of commit c49eb36, its cells coloured by unit: ingress ports in the strip and hub beside the PCS notch, transport stages and egress ports along the spine, each plane's egress banks in staggered rows with their input registers, configuration, TAP and MBIST in the hub; the notch's pin edges marked in and out (make picture-slice-units)](doc/pictures/slice_units.png)
 
 ## Targets
 
