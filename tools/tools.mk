@@ -158,8 +158,9 @@ cts-slice: place-slice
 	$(call flow_stage,slice,4_1_cts,$(BUILD)/slice/stamps/3_5_place_dp,$(SCRIPTS)/cts.tcl $(FLOW)/slice/pre_clock_tree.tcl $(FLOW)/slice/post_clock_tree.tcl $(call sdc_files,slice),PRE_CTS_TCL POST_CTS_TCL CLOCK_TREE_SDC CLOCK_WIRE_LAYER BANK_MASTER BANK_CLOCK_LEAD BANK_CLOCK_GATE BANK_CLOCK_GATE_MASTER CTS_ARGS SKIP_CTS_REPAIR_TIMING $(REPAIR_SETTINGS),$(SLICE_SDC),do-4_cts)
 
 # Detailed routing starts only below an overflow of ROUTE_OVERFLOW tracks, and a route that does not
-# close ends at the deadline, ROUTE_DEADLINE seconds after it starts.
-ROUTE_OVERFLOW = 2000
+# close ends at the deadline, ROUTE_DEADLINE seconds after it starts. The slice reaches about 400
+# tracks, which two floorplan fixes did not lower (runs/21-slice-route-overflow.rst).
+ROUTE_OVERFLOW = 450
 ROUTE_DEADLINE = 3600
 SLICE_GRT_LOG = $(BUILD)/slice/flow/5_1_grt.log
 
