@@ -324,7 +324,7 @@ sign-off); hold is at the fast corner.
      - +19.3 (sign-off)
      - 0
      - +9.2 (sign-off, FF)
-     - 161
+     - 394 (161 was an earlier route; run 21)
      - 0 (sign-off, 265 windows)
      - 75,222 (top's own)
      - n/r
@@ -339,6 +339,28 @@ sign-off); hold is at the fast corner.
      - n/a
      - n/a
      - n/a
+   * - 21-slice-route-overflow (A, keep-out at the pin edges)
+     - c49eb36 with A
+     - slice
+     - detailed routing and routed repair
+     - +22.1 (router)
+     - 0
+     - +12.1 (router)
+     - 432
+     - 0
+     - n/r
+     - n/r
+   * - 21-slice-route-overflow (B, A and banks 2.16 um off)
+     - c49eb36 with B
+     - slice
+     - detailed routing and routed repair
+     - +23.9 (router)
+     - 0
+     - +13.4 (router)
+     - 409
+     - 0
+     - n/r
+     - n/r
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.

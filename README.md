@@ -127,7 +127,7 @@ the plane's flow through global placement with its checks and equivalence
 proof, and the early constraint run of both levels. `make views-plane` takes
 the plane to GDS and writes its views, `make place-slice` places the slice
 on the routed plane's views, `make cts-slice` builds its clock tree, `make
-route-slice` routes it (detailed routing starts only below 2,000 tracks of
+route-slice` routes it (detailed routing starts only below 450 tracks of
 global-route overflow, and timing is repaired once more on the routed slice),
 `make final-slice` writes its GDS, `make views-slice` its abstract and
 timing views, `make handoff` (also plain `make`) collects the views of both
