@@ -157,23 +157,29 @@ SLICE_FINAL = $(BUILD)/slice/final
 cts-slice: place-slice
 	$(call flow_stage,slice,4_1_cts,$(BUILD)/slice/stamps/3_5_place_dp,$(SCRIPTS)/cts.tcl $(FLOW)/slice/pre_clock_tree.tcl $(FLOW)/slice/post_clock_tree.tcl $(call sdc_files,slice),PRE_CTS_TCL POST_CTS_TCL CLOCK_TREE_SDC CLOCK_WIRE_LAYER BANK_MASTER BANK_CLOCK_LEAD BANK_CLOCK_GATE BANK_CLOCK_GATE_MASTER CTS_ARGS SKIP_CTS_REPAIR_TIMING $(REPAIR_SETTINGS),$(SLICE_SDC),do-4_cts)
 
-# Detailed routing starts only below an overflow of ROUTE_OVERFLOW tracks, and a route that does not
-# close ends at the deadline, ROUTE_DEADLINE seconds after it starts. The slice reaches about 400
-# tracks, which two floorplan fixes did not lower (runs/21-slice-route-overflow.rst).
-ROUTE_OVERFLOW = 450
+# Detailed routing starts only below an overflow of ROUTE_OVERFLOW tracks at the end of the global
+# route stage, after its repairs, counted over the capacity that global routing leaves to detailed
+# routing; a route that does not close ends at the deadline, ROUTE_DEADLINE seconds after it
+# starts. The slice ends the stage at 60 tracks, which two floorplan fixes did not lower
+# (runs/21-slice-route-overflow.rst).
+ROUTE_OVERFLOW = 75
 ROUTE_DEADLINE = 3600
 SLICE_GRT_LOG = $(BUILD)/slice/flow/5_1_grt.log
+SLICE_GRT_REPORT = $(BUILD)/slice/flow/reports/asap7/slice/base/congestion_post_recover_power.rpt
 
 route-slice: cts-slice
 	$(call flow_stage,slice,5_1_grt,$(BUILD)/slice/stamps/4_1_cts,$(SCRIPTS)/global_route.tcl $(FLOW)/slice/global_route.tcl $(TOOLS)/router_settings.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DESIGN_REPAIR_SETTINGS_slice) GLOBAL_ROUTE_ARGS BANK_MASTER,$(SLICE_SDC),,,ROUTER_SETTINGS_TCL=$(TOOLS)/router_settings.tcl)
-	@overflow=$$(awk '/^Total / {total = $$NF} END {print total}' $(SLICE_GRT_LOG)); \
-	grep -E '^Total |GRT-9011' $(SLICE_GRT_LOG) | tail -2; \
-	if [ -z "$$overflow" ] || [ "$$overflow" -ge $(ROUTE_OVERFLOW) ]; then \
+	@test -e $(SLICE_GRT_REPORT) || { echo "route-slice: no congestion report of the last global route"; exit 1; }; \
+	first=$$(awk '/^Total / {print $$NF; exit}' $(SLICE_GRT_LOG)); \
+	overflow=$$(awk '/congestion:/ {sub(/.*congestion:/, ""); total += $$1} END {print total + 0}' $(SLICE_GRT_REPORT)); \
+	grep -E 'GRT-9011' $(SLICE_GRT_LOG) | head -1; \
+	echo "route-slice: global route overflow $${first:-unknown} tracks at the first route, $$overflow where detailed routing starts"; \
+	if [ "$$overflow" -ge $(ROUTE_OVERFLOW) ]; then \
 	  mkdir -p $(BUILD)/slice/pictures; \
-	  python3 $(ROOT)/scripts/overflow_map.py $(BUILD)/slice/flow/reports/asap7/slice/base/congestion.rpt \
+	  python3 $(ROOT)/scripts/overflow_map.py $(SLICE_GRT_REPORT) \
 	    $(word 3,$(call config_value,slice,DIE_AREA)) $(lastword $(call config_value,slice,DIE_AREA)) \
 	    $(BUILD)/slice/pictures/route_overflow.png 2 $(wordlist 1,2,$(call config_value,slice,NOTCH)); \
-	  echo "route-slice: global route overflow $${overflow:-unknown}, detailed routing wants under $(ROUTE_OVERFLOW)"; \
+	  echo "route-slice: detailed routing wants under $(ROUTE_OVERFLOW) tracks"; \
 	  exit 1; \
 	fi
 	$(call flow_stage,slice,5_2_route,$(BUILD)/slice/stamps/5_1_grt,$(SCRIPTS)/detail_route.tcl $(FLOW)/fill.tcl $(TOOLS)/routed_repair.tcl,PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN HOLD_SLACK_MARGIN FILL_CELLS $(DESIGN_REPAIR_SETTINGS_slice),$(SLICE_SDC),,,OR_ARGS="-deadline $$(($$(date +%s) + $(ROUTE_DEADLINE)))")
