@@ -166,3 +166,60 @@ for {set lane 0} {[llength [insts_matching "u_egress$lane.o_*"]] > 0} {incr lane
   fence egress${lane}_output [concat [insts_matching "u_egress$lane.o_*"] [insts_matching "u_egress$lane.ret_*"]] \
     [list [list $x0 [expr {$core_notch_y - $depth}] $x1 $core_notch_y]]
 }
+
+# the mouth of each plane's pin edge between the egress banks, clear of cells
+# Global routing overflowed where the plane's M5 pins meet the banks' M4 pins, with the placer's
+# and repair's buffers packed against the pins. The blockages leave out the fixed taps and
+# endcaps, which the legalizer must not find under one.
+set depth [microns $::env(PLANE_PIN_KEEPOUT)]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend fixed [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_plane[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > $spine_middle} {
+    set band_y1 [$box yMin]
+    set band_y0 [expr {$band_y1 - $depth}]
+  } else {
+    set band_y0 [$box yMax]
+    set band_y1 [expr {$band_y0 + $depth}]
+  }
+  set count 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $band_y0 || [$row_box yMax] > $band_y1} {
+      continue
+    }
+    set x0 [expr {max([$row_box xMin], [$box xMin])}]
+    set x1 [expr {min([$row_box xMax], [$box xMax])}]
+    if {$x0 >= $x1} {
+      continue
+    }
+    set taken {}
+    foreach cell $fixed {
+      if {[$cell yMin] < [$row_box yMax] && [$cell yMax] > [$row_box yMin] \
+          && [$cell xMax] > $x0 && [$cell xMin] < $x1} {
+        lappend taken [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span cell_x0 cell_x1
+      if {$cell_x0 > $x0} {
+        odb::dbBlockage_create $block $x0 [$row_box yMin] $cell_x0 [$row_box yMax]
+        incr count
+      }
+      set x0 [expr {max($x0, $cell_x1)}]
+    }
+    if {$x0 < $x1} {
+      odb::dbBlockage_create $block $x0 [$row_box yMin] $x1 [$row_box yMax]
+      incr count
+    }
+  }
+  puts "[$inst getName]: $count blockages along its pin edge"
+}
