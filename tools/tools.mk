@@ -160,7 +160,7 @@ cts-slice: place-slice
 # Detailed routing starts only below an overflow of ROUTE_OVERFLOW tracks at the end of the global
 # route stage, after its repairs, counted over the capacity that global routing leaves to detailed
 # routing; a route that does not close ends at the deadline, ROUTE_DEADLINE seconds after it
-# starts. The slice ends the stage at 60 tracks, which two floorplan fixes did not lower
+# starts. The slice ends the stage at 56 to 60 tracks, which two floorplan fixes did not take to none
 # (runs/21-slice-route-overflow.rst).
 ROUTE_OVERFLOW = 75
 ROUTE_DEADLINE = 3600
