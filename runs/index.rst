@@ -324,7 +324,7 @@ sign-off); hold is at the fast corner.
      - +19.3 (sign-off)
      - 0
      - +9.2 (sign-off, FF)
-     - 394 (161 was an earlier route; run 21)
+     - 394 at the first route (161 by the router's count), 60 at the end of the stage (run 21)
      - 0 (sign-off, 265 windows)
      - 75,222 (top's own)
      - n/r
@@ -339,25 +339,25 @@ sign-off); hold is at the fast corner.
      - n/a
      - n/a
      - n/a
-   * - 21-slice-route-overflow (A, keep-out at the pin edges)
-     - c49eb36 with A
+   * - 21-slice-route-overflow (A, rows kept free at the planes' pin edges)
+     - ab0b62e
      - slice
      - detailed routing and routed repair
      - +22.1 (router)
      - 0
      - +12.1 (router)
-     - 432
+     - 432 at the first route, 56 at the end of the stage
      - 0
      - n/r
      - n/r
-   * - 21-slice-route-overflow (B, A and banks 2.16 um off)
-     - c49eb36 with B
+   * - 21-slice-route-overflow (B, A and banks 2.16 um from the planes)
+     - not kept
      - slice
      - detailed routing and routed repair
      - +23.9 (router)
      - 0
      - +13.4 (router)
-     - 409
+     - 409 at the first route, 115 at the end of the stage
      - 0
      - n/r
      - n/r
