@@ -88,8 +88,6 @@ export BANK_FLAG_GAP = 1.62
 export EGRESS_READ_FENCE = 8.64 5.4
 export INGRESS_INPUT_FENCE = 3.24
 export EGRESS_OUTPUT_FENCE = 3.24
-# depth from a plane's pin edge, halo included, in which the rows between the banks take no cells
-export PLANE_PIN_KEEPOUT = 4.86
 export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
 
 # clock tree
