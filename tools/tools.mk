@@ -82,7 +82,7 @@ FLOW = $(ROOT)/flow
 PLACE_SETTINGS = MACRO_PLACE_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   GLOBAL_PLACEMENT_ARGS
 # fences of register groups, where a level has them
-FENCE_SETTINGS = PRE_GLOBAL_PLACE_TCL XPORT_FENCE BANK_FLAG_GAP EGRESS_READ_FENCE INGRESS_INPUT_FENCE EGRESS_OUTPUT_FENCE PLANE_PIN_KEEPOUT
+FENCE_SETTINGS = PRE_GLOBAL_PLACE_TCL XPORT_FENCE BANK_FLAG_GAP EGRESS_READ_FENCE INGRESS_INPUT_FENCE EGRESS_OUTPUT_FENCE
 
 # views of the blocks that a level holds; every stage reads them, so the first stage hashes them
 PLANE_VIEWS = $(BUILD)/plane/views
@@ -160,7 +160,7 @@ cts-slice: place-slice
 # Detailed routing starts only below an overflow of ROUTE_OVERFLOW tracks at the end of the global
 # route stage, after its repairs, counted over the capacity that global routing leaves to detailed
 # routing; a route that does not close ends at the deadline, ROUTE_DEADLINE seconds after it
-# starts. The slice ends the stage at 56 to 60 tracks, which two floorplan fixes did not take to none
+# starts. The slice ends the stage at 60 tracks, which two floorplan fixes did not take to none
 # (runs/21-slice-route-overflow.rst).
 ROUTE_OVERFLOW = 75
 ROUTE_DEADLINE = 3600
