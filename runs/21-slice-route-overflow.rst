@@ -70,11 +70,30 @@ traffic rather than a local crowding, and the outline is frozen.
 What the flow does now
 ----------------------
 
-A is kept (commit ab0b62e): it lacks no track anywhere and ends the stage at 56
-tracks, with timing unchanged. B ended the stage at 115 tracks and is not
-kept. The route stage's check now reads the overflow where detailed routing
+A lacked no track anywhere and ended the stage at 56 tracks with timing
+unchanged, so it was taken into the flow (commit ab0b62e) and the slice's whole
+sign-off was run on it from a fresh clone. Two checks that the slice of c49eb36
+had passed then failed::
+
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   FAIL  lvs          6 of 7 items passed
+           fail wells: 4 n-wells reach no tap (fill every row): 138.807,186.03 um, ...
+
+The blockages stopped at each plane's width, so that in the rows beside the
+channel between planes 0 and 1 a 2 um piece of fill stood between two blocked
+stretches, with no tap of its own and no fill on either side to carry its
+n-well to one. The new placement also left ``rst_n`` driving its reset bypass
+gate, which is held as synthesized, beside a repair buffer. At c49eb36 a slew
+repair buffer had taken all of its loads. The flow inserts no buffer of its
+own there, so the port buffer check depends on what repair does; this stays a
+weakness of the flow.
+
+A was taken back (commit 32ae6b4), since it gained four tracks for two new
+failures, and B ended the stage at 115 tracks. The slice keeps the layout of
+c49eb36. The route stage's check now reads the overflow where detailed routing
 starts, at the end of the global route stage, and its threshold is lowered
-from 2,000 tracks of the first route to 75 at the end of the stage, about a
-quarter above what the slice reaches, so that a placement that crowds the spine
+from 2,000 tracks of the first route to 75 at the end of the stage, a quarter
+above the 60 that the slice reaches, so that a placement that crowds the spine
 further stops before detailed routing. The check was seen to stop at a
 threshold of 50.

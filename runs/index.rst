@@ -342,7 +342,7 @@ sign-off); hold is at the fast corner.
    * - 21-slice-route-overflow (A, rows kept free at the planes' pin edges)
      - ab0b62e
      - slice
-     - detailed routing and routed repair
+     - whole sign-off stopped after lvs and electrical failed (wells, rst_n port buffer)
      - +22.1 (router)
      - 0
      - +12.1 (router)
