@@ -9,6 +9,13 @@ runs/signoff.csv) and then the project's own checks on the final layouts and
 netlists. Layout ran at 8 threads and the sign-off at 8 cores. The run took 2 h
 2 min and ended with exit status 0.
 
+Two earlier attempts did not finish. One with ``make -j2`` on commit 08d48de
+stopped in the plane's floorplan stage, where the ORFS steps that copy a
+stage's results ran ahead of the stage under the parallel make; the layout
+targets now run without ``-j``. One on commit cc6e399, with the rows along the
+planes' pin edges kept free, failed the slice's lvs and electrical checks and
+was stopped; that fix was taken back (runs/21-slice-route-overflow.rst).
+
 Verdicts
 --------
 
@@ -23,7 +30,9 @@ The slice's one open row is ``slice:ir``, whose reason starts with 'tool:'::
            fail drop/VDD: 2.3999 % (at most 2), 16.8 mV at u_plane0 (69.414, 228.603)
            fail drop/VSS: 2.4373 % (at most 2), 17.1 mV at u_plane2 (69.414, 37.773)
 
-These are the figures of run 19 and of its repeat alone (run 20). The top's size
+These are the figures of run 19 and of its repeat alone (run 20). The figures
+that the two runs wrote to runs/signoff.csv equal those already committed, so
+the file did not change. The top's size
 check now passes (75,222 cells against 150,000) and its pending row is gone.
 The die area goals pass at both levels (10,660 um2 against 10,661, and 129,321
 um2 against 129,322).
