@@ -10,9 +10,10 @@ netlists. Layout ran at 8 threads and the sign-off at 8 cores. The run took 2 h
 2 min and ended with exit status 0.
 
 Two earlier attempts did not finish. One with ``make -j2`` on commit 08d48de
-stopped in the plane's floorplan stage, where the ORFS steps that copy a
-stage's results ran ahead of the stage under the parallel make; the layout
-targets now run without ``-j``. One on commit cc6e399, with the rows along the
+stopped after the plane's grid stage with no error in the stage's own log.
+The ORFS steps that copy a stage's results are make targets of their own,
+which a parallel make can start before the stage has ended, so the layout
+targets run without ``-j``. One on commit cc6e399, with the rows along the
 planes' pin edges kept free, failed the slice's lvs and electrical checks and
 was stopped; that fix was taken back (runs/21-slice-route-overflow.rst).
 
