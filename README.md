@@ -20,8 +20,8 @@ doc/design_review.rst.
 Every figure below comes from one run: `make signoff` on commit 7314033 from a
 fresh clone with an empty build folder, which rebuilt both levels to GDS, ran
 the whole sign-off of the plane and then of the slice, and then the project's
-own checks on the final layouts and netlists (runs/22-clean-signoff.rst).
-runs/signoff.csv holds the figures that the sign-off recorded, and
+own checks on the final layouts and netlists (runs/22-clean-signoff.rst). The
+placed slack was read from the same build after the run. runs/signoff.csv holds the figures that the sign-off recorded, and
 runs/index.rst lists every run.
 
 | target | limit | measured | check |
