@@ -133,6 +133,13 @@ handoff: views-plane views-slice spef-plane spef-slice
 	@cp doc/integration.rst signoff/slice_bumps.toml flow/slice/bumps.csv $(HANDOFF)/slice/
 	@ls -l $(HANDOFF)/plane $(HANDOFF)/slice
 
+# the PCS-edge pin order of the slice's hand-off abstract, as doc/integration.rst gives it
+PIN_ORDER = python3 scripts/pin_order.py --notch "$(call config_value,slice,NOTCH)" \
+  --ingress-layer $(call config_value,slice,INGRESS_LAYER) --egress-layer $(call config_value,slice,EGRESS_LAYER)
+.PHONY: pin-order-slice
+pin-order-slice: handoff
+	$(PIN_ORDER) $(HANDOFF)/slice/xbar_slice.lef
+
 # Liberty of a level at one corner (SS or FF); the banks have a typical view only
 plane_corner_libs = $(call corner_libs,plane,$(1)) $(LIB_DIR)/fakeregfile_128x64.lib
 slice_corner_libs = $(call corner_libs,slice,$(1)) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
@@ -227,6 +234,9 @@ test-figures: final-plane plane-views
 	  tests/cases/flat_top_one_block.def $(BUILD)/tests/flat_top.def)
 	$(call expect_failure,lef-outline,python3 scripts/lef_outline.py --die "$(call config_value,slice,DIE_AREA)" \
 	  tests/cases/lef_pin_in_notch.lef $(BUILD)/tests/lef_pin_in_notch.lef)
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/lef_pin_order_swapped.py $(BUILD)/tests/lef_pin_order_swapped.lef
+	$(call expect_failure,pin-order,$(PIN_ORDER) $(BUILD)/tests/lef_pin_order_swapped.lef)
 
 # the slice's power sources for sign-off, from the bump list (make bumps writes that)
 .PHONY: bump-sources
