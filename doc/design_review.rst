@@ -3,8 +3,8 @@ Cardamom-XBAR design review
 
 The plan of the slice was reviewed before design work by reviewers who had no
 part in it and worked from the requirements and the plan alone. They worked
-ordinary traffic, limits, errors, mode changes and the budgets through it, and
-each row below is a fault they showed with its failing case. Rows R1 to R11 come
+ordinary traffic, limits, errors, mode changes and the budgets through it. Each
+row below is a fault they showed, with its failing case. Rows R1 to R11 come
 from that review. Rows C1 to C4 come from a second review of the revised plan.
 The fix of each row is part of *Cardamom-XBAR specification*, and the last
 column names the run that covers it.

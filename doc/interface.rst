@@ -88,19 +88,18 @@ Transfers
 
 A beat is transferred at a rising edge of ``clk`` at which ``valid`` and
 ``ready`` are both high. The source may leave gaps between the beats of a cell.
-``in<i>_ready`` is a register, gated with the synchronized reset, and does not
-depend combinationally on ``in<i>_valid`` or ``in<i>_sop``. An accepted beat
-is written to the ingress buffer one cycle later, from an input register.
-``in<i>_ready`` is high when the next beat has a place in the buffer even if
-the beat taken in the current cycle is the eighth of its cell. When seven beats
-of a cell have been taken and the other buffer slot is still occupied,
-``in<i>_ready`` is therefore high only in every other cycle until the eighth
-beat is taken. A slot freed by dispatch opens the port in the cycle in which
-its last beat is read, and a slot freed by a discard or by a move to the
-request register opens it two cycles after the discard or the move. When MBIST
-closes the ports, ``in<i>_ready`` follows one cycle late, so a beat 0 accepted
-in that cycle starts a cell that is received up to its eighth beat, after a gap
-of one cycle in ``in<i>_ready``.
+``in<i>_ready`` is a register and does not depend combinationally on
+``in<i>_valid`` or ``in<i>_sop``. An accepted beat is written to the ingress
+buffer one cycle later, from an input register. ``in<i>_ready`` is high when the
+next beat has a place in the buffer even if the beat taken in the current cycle
+is the eighth of its cell. When seven beats of a cell have been taken and the
+other buffer slot is still occupied, ``in<i>_ready`` is therefore high only in
+every other cycle until the eighth beat is taken. A slot freed by dispatch opens
+the port in the cycle in which its last beat is read, and a slot freed by a
+discard or by a move to the request register opens it two cycles after the
+discard or the move. When MBIST closes the ports, ``in<i>_ready`` follows one
+cycle late, so a beat 0 accepted in that cycle starts a cell that is received up
+to its eighth beat, after a gap of one cycle in ``in<i>_ready``.
 
 ``out<j>_valid``, ``out<j>_sop`` and ``out<j>_data`` are registered and do not
 depend combinationally on ``out<j>_ready``. While ``out<j>_valid`` is high and
@@ -369,14 +368,14 @@ of done.
 
 The TAP's sticky aborted bit is set two ``tck`` cycles after the synchronizer of
 running shows its fall, if the synchronizer of done still shows 0 then. The
-delay covers a normal end that reaches ``tck`` as a fall of running one cycle
-before the rise of done, and running is reported with the same delay, so it
-reads 0 only once done or aborted is valid. The sticky bit therefore also records an abort by a core reset, which
-clears the ``clk`` side. It is cleared by ``trst_n``, by the ``tck`` edge that
-enters Test-Logic-Reset and by an Update-DR of MBIST_CTRL that writes 1 while
-the start level is 0. An abort caused by ``trst_n`` is not recorded when
-``trst_n`` stays low until the synchronized running has fallen, about two
-``tck`` cycles. The register of the configuration map records it.
+delay covers a normal end, which reaches ``tck`` as a fall of running one cycle
+before the rise of done. Running is reported with the same delay, so it reads 0
+only once done or aborted is valid. The sticky bit also records an abort by a
+core reset, which clears the ``clk`` side. It is cleared by ``trst_n``, by the
+``tck`` edge that enters Test-Logic-Reset and by an Update-DR of MBIST_CTRL that
+writes 1 while the start level is 0. An abort caused by ``trst_n`` is not
+recorded when ``trst_n`` stays low until the synchronized running has fallen,
+about two ``tck`` cycles. The register of the configuration map records it.
 
 Outcomes where requests meet
 ----------------------------

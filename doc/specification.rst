@@ -78,7 +78,7 @@ Ingress port
 
 Each ingress port stores whole cells in a buffer of two cells, 16 words of 64
 bits in flip-flops with one clock gate for each word row. The buffer is needed
-because the PCS delivers beats with gaps at 50 bits per cycle, while a plane
+because the PCS delivers beats with gaps at the lane rate, while a plane
 takes the eight beats of a cell on consecutive cycles. Every accepted beat is
 first held for one cycle in an input register at the pins, because most of the
 period of an ingress input is spent outside the slice. The framing rules of
@@ -164,17 +164,17 @@ Credits return to the ingress ports over two sets of wires at the top.
      - one cycle after the last beat of the cell has left ``out<j>``
      - port i, bit 2(4j + p) + s of ``eg_return``
 
-``xcredit_valid[j]`` is set in the cycle after the bank read of beat 7. With
-the credit register at the top and the arrival register, a crosspoint becomes
-eligible again four cycles after the bank read of the last beat of its cell.
+With the plane's registered ``xcredit_valid[j]``, the credit register at the
+top and the arrival register, a crosspoint becomes eligible again four cycles
+after the bank read of the last beat of its cell.
 
 Plane
 ~~~~~
 
 A plane has eight inputs and eight outputs. Its inputs are registered at the
-plane boundary, and the path from a plane pin to that register has 45% of the
-period, which leaves room for light logic only. The plane has no back-pressure,
-because the ingress holds the crosspoint credits.
+plane boundary, and the budget of the path from a plane pin to that register
+(section Clocking and timing) leaves room for light logic only. The plane has no
+back-pressure, because the ingress holds the crosspoint credits.
 
 The crosspoint buffers hold 64 crosspoints of two cells each, 1,024 words of 64
 bits, in eight two-port banks of 128 words. The banks are shared by rotation. A
@@ -212,9 +212,9 @@ descriptor is written, so every bank read follows the write of the same beat by
 of its address in one cycle, which the macro leaves undefined.
 
 The eight beats of a cell leave on ``xout`` on consecutive cycles with ``sop``
-and the tag {src[2:0], seq[3:0], eslot} on beat 0. Beat 0 of a cell from input
-i to output j leaves 8 + ((i - j - 3) mod 8) cycles after it arrived on ``xin``,
-8 to 15 cycles, when the output was idle. The stages are the input register,
+and the tag {src[2:0], seq[3:0], eslot} on beat 0. When the output was idle,
+beat 0 of a cell from input i to output j leaves 8 + ((i - j - 3) mod 8) cycles
+(8 to 15) after it arrived on ``xin``. The stages are the input register,
 the descriptor write, the choice, the wait for the rotation, the read request,
 the bank pin register, the bank read, the read data register and the output
 register after the read rotator. ``xcredit_valid[j]`` returns the crosspoint
@@ -255,9 +255,10 @@ once. The merged nets and the read enables are kept through synthesis, which
 otherwise folds one side's merge, and each bank's test select, into logic on
 the other side of the spine.
 
-A picked cell is read from its bank one beat per cycle into a read register,
-which gives the route from the banks in the spine a cycle of its own, and then
-into the output register, with a skid of two entries beside it. A beat waits in
+A picked cell is read from its bank one beat per cycle into a read register
+and then into the output register, which has a skid of two entries beside it.
+The read register gives the route from the banks in the spine a cycle of its
+own. A beat waits in
 the skid only while the output register is held, so a free output adds no
 cycle. Five read credits, one for each place a beat can wait on that path (the
 bank's read data, the read register, the two skid entries and the output
@@ -366,12 +367,11 @@ run ``test=latency`` does so, and the run reports the figure
 Throughput
 ----------
 
-The target is one cell per 10.24 cycles on all eight ports at once, with all
-``out<j>_ready`` high. The 64-bit paths carry one cell per 8 cycles, and the
-estimated saturation rate with uniform destinations is about 9.1 cycles per
-cell. The workload run (``test=workload``) first offers each port one cell per
-10.24 cycles for the power window (figures ``peak_start_ns`` and
-``peak_end_ns``), then offers cells back to back. Over a window of 12,000
+The target is the lane rate on all eight ports at once, with all
+``out<j>_ready`` high. The estimated saturation rate with uniform destinations
+is about 9.1 cycles per cell. The workload run (``test=workload``) first offers
+each port cells at the lane rate for the power window (figures ``peak_start_ns``
+and ``peak_end_ns``), then offers cells back to back. Over a window of 12,000
 cycles it reports the mean cycles per accepted cell of the worst port
 (``cycles_per_cell``) and the share of cells carried by each plane, which must
 lie between 21% and 29%.
@@ -381,13 +381,13 @@ Size
 
 The planned sizes rest on cell counts that the first synthesis replaced. A
 plane has 24,000 cells and eight 128x64 banks. The top has 75,000 cells of its
-own and 32 egress banks. The first cut planned 19,000 for the top; the first
-synthesis at RESEQ_WINDOW 4, the smallest window allowed, counted about 75,000,
-and the plan was corrected to that figure. The limit is twice the plan: 48,000
-cells for the plane and 150,000 for the top. The breakdown below counts the
-synthesized slice of the final RTL, the plane as a black box. Synthesis
-flattens the top, so only registers keep their unit's name; the rest is counted
-by kind.
+own and 32 egress banks. The first cut planned 19,000 cells for the top. The
+first synthesis at RESEQ_WINDOW 4, the smallest window allowed, counted about
+75,000, and the plan was corrected to that figure. The limit is twice the plan,
+which gives 48,000 cells for the plane and 150,000 for the top. The breakdown
+below counts the synthesized slice of the final RTL, with the plane as a black
+box. Synthesis flattens the top, so only registers keep their unit's name, and
+the rest is counted by kind.
 
 ===============================================  ==========
 top cells of the final RTL at synthesis          count
@@ -408,9 +408,9 @@ eighth beat, the cell being sent and the configuration request. The egress
 port flip-flops are its reorder state, response slots and output stages.
 Every ASAP7 flip-flop with a scan twin has an inverted output only, so
 synthesis adds an inverter behind most registers. The slice as routed (commit
-c49eb36) holds 125,957 standard cells of the top's own, 49,038 of them buffers
-that the layout added (hold, repeaters, port buffers), 23,348 in each plane and
-64 macros.
+c49eb36) holds 125,957 standard cells of the top's own, of which 49,038 are
+buffers added by the layout (hold, repeaters, port buffers). It also holds
+23,348 cells in each plane and 64 macros.
 
 The plane is sized from its routed area at the required 54% utilization. The
 estimate assumes 0.135 um2 per cell and 16% growth from the scan netlist to the
@@ -431,9 +431,9 @@ and the L has an area of 87,100 um2. The hub (160 x 121 um) and the spine (272 x
 70 um) together give 38,400 um2, which the first cut's 19,000 top cells and the
 banks would have filled to 10,500 um2 (19,000 x 0.135 x 1.16 + 32 x 234). The
 corrected 75,000 cells need about 19,200 um2 of cells and banks (75,000 x
-0.135 x 1.16 + 32 x 234), which the outline fixed at RTL freeze below gives
-room for. The spine height allows two rows of 28.0 um egress
-banks with room for routing. At W above 4 the egress banks are 33.6 um tall and
+0.135 x 1.16 + 32 x 234), and the outline fixed at RTL freeze (below) gives
+room for them. The spine height allows two rows of 28.0 um egress banks with
+room for routing. At W above 4 the egress banks are 33.6 um tall and
 the spine grows by about 11 um.
 
 First synthesis
@@ -443,7 +443,7 @@ The outline is recomputed from the first synthesis at full size and fixed at RTL
 freeze. The plane's figures are its core, sized from the synthesized cell area
 with the scan flip-flops and 16% growth at 54% utilization. The top's own cells
 are 3.5 times the plan, mostly flip-flops and the inverters at their inverted
-outputs; the slice outline below was widened and the spine made taller to take
+outputs. The slice outline below was widened and the spine made taller to take
 them. A larger resequencing window only adds to the top, so it stays at 4.
 
 ===================================  ===================  ==================
@@ -465,10 +465,10 @@ notch (um)                           144 x 121            150.66 x 117.45
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of the reset bypass of ``reset_sync`` (section Resets),
-the last change that a report asked for: the slice's reset crossing check.
-The outline that the plane's utilization and the channels give is fixed with
-it:
+The RTL is frozen as of the reset bypass of ``reset_sync`` (section Resets).
+The bypass was the last change that a report asked for, in this case the
+slice's reset crossing check. The outline given by the plane's utilization and
+the channels is fixed with it:
 
 ===================================  ==========================================
 figure                               value
@@ -485,24 +485,23 @@ channel between the planes           2.16 um (at most 12 um)
 ===================================  ==========================================
 
 A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The top's size needed none: its limit was corrected to
-150,000 cells with the plan, and the design was left as it is. One change has been made
-since the freeze, in two steps: the clock gates of each memory's read and
-write clocks (section Memories), asked for by the slice's sign-off IR reports.
-The egress banks' (commit ad6096f) answered 2.23% on VDD and 2.46% on VSS
-against 2.0% at the egress banks, whose clock pins drew 5.7 mW each; the
-crosspoint banks' (commit de7ef00) answered 4.66% and 5.04% at the planes' pins
-once each plane counted with its own power.
+named in its commit. The top's size needed none, because its limit was corrected
+with the plan and the design was left as it is. One change has been made since
+the freeze, in two steps. The slice's sign-off IR reports asked for clock gates
+on each memory's read and write clocks (section Memories). The gates of the
+egress banks (commit ad6096f) answered a drop of 2.23% on VDD and 2.46% on VSS
+against 2.0% at the egress banks. The gates of the crosspoint banks (commit
+de7ef00) answered 4.66% and 5.04% at the planes' pins, seen once each plane
+counted with its own power.
 
 Floorplan
 ---------
 
 The slice is an L of W x H with the PCS notch (W/3 x H/2) cut from its
 north-east corner. The outline was recomputed from the first synthesis and
-placement at 454.005 x 246.24 um, and from the first global routing at
-484.785 x 266.76 um, with a notch of 161.595 x 133.38 um. Its regions are given
-in micrometres from the south-west corner, with the core 1.08 um inside the
-die.
+placement at 454.005 x 246.24 um, and from the first global routing at the
+size fixed at RTL freeze. Its regions are given in micrometres from the
+south-west corner, with the core 1.08 um inside the die.
 
 =========  ================  ================  ==================================
 region     x                 y                 contents
@@ -540,10 +539,9 @@ notch      323.19 to 484.79  133.38 to 266.76  PCS, outside the slice
 The spine is 108.54 um tall, 39 um more than planned. The east-west routes of
 the first placement did not fit between two full rows of banks at 70 um, and
 at 88.02 um global routing still overflowed at the spine's east end, which
-every bus between the hub and the spine crosses. The
-notch's edges lie on multiples of 5.13 um, where the global router's 0.57 um
-cells meet the rows and the sites, so that no routing cell along a pin edge is
-cut by the notch.
+every bus between the hub and the spine crosses. The notch's edges lie on
+multiples of 5.13 um, where the 0.57 um cells of the global router meet the
+rows and the sites. No routing cell along a pin edge is then cut by the notch.
 
 No plane sits under the notch. The top's logic stands in the hub, which faces
 both notch edges, and in the spine. The four planes face the spine with their
@@ -553,17 +551,20 @@ which keeps the 32 plane-to-egress buses a few micrometres long. The banks stand
 back to back in pairs, under lane boundaries 1, 3, 5 and 7 in the northern row
 and 2, 4 and 6 in the southern row, with a single bank at each end. No column of
 the spine then crosses two banks. A bank's read data pins lie at one end of its
-pin edge and its write data pins further along it; the southern row is mirrored
+pin edge and its write data pins further along it. The southern row is mirrored
 north to south, so that in both rows the read pins face the middle of the spine,
-where the read buses run, and the write pins face the bank's plane. Upright in
-the southern row, each bank's read and write buses crossed each other along its
-pin edge, and detailed routing ended with about 1,040 violations besides those
-at the notch, most of them in the southern row and at the spine's east end. The spine carries the eight ingress broadcast buses west
-from the hub and the egress read buses back east, on M6 over the bank rows and
-on M2, M4 and M6 between them. A vertical line through the middle of the spine
-crosses about 2,300 nets of the placed slice. The bank rows close M2 and M4
-over half their length, so a spine of 88.02 um held about 2,600 continuous
-east-west tracks, and the 108.54 um spine about 3,700. The read data of the banks of planes 0 and 2
+where the read buses run, and the write pins face the bank's plane. While the
+southern row stood upright, each bank's read and write buses crossed each other
+along its pin edge. Detailed routing then ended with about 1,040 violations
+besides those at the notch, most of them in the southern row and at the spine's
+east end.
+
+The spine carries the eight ingress broadcast buses west from the hub and the
+egress read buses back east, on M6 over the bank rows and on M2, M4 and M6
+between them. A vertical line through the middle of the spine crosses about
+2,300 nets of the placed slice. The bank rows close M2 and M4 over half their
+length, so a spine of 88.02 um held about 2,600 continuous east-west tracks,
+and the final spine about 3,700. The read data of the banks of planes 0 and 2
 are therefore merged in the west before they cross (section Egress).
 
 The planes stand only their halos apart (2.16 um). A channel between them would
@@ -573,7 +574,7 @@ strip where it meets the hub: the ingress buses from the pins down to the hub,
 and the spine's buses into the hub. At 26.19 um the strip held about 1,350
 vertical tracks for about 1,500 buses, and global routing overflowed there
 (run record *Slice: first global and detailed route*). The notch takes a third
-of the width, so the strip's 20.52 um widened the die by 30.78 um.
+of the width, so the strip's extra 20.52 um widened the die by 30.78 um.
 
 The planes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. The top's east-west routes stay in the spine, because over a plane the top
@@ -582,9 +583,10 @@ upright along its south edge in four pairs, the two banks of a pair facing each
 other across a 16.8 um channel and the pairs abutting back to back. Every pin
 edge faces a channel, where the rotator logic of those banks is placed, so the
 512 bits rotated into and out of the banks each cycle travel similar
-distances. The banks were first turned on their side in two facing rows, but
-then 52 of each bank's M4 pins faced the bank's own M4 supply stripes 24 nm
-away, where no via fits, and the router could reach none of them. Soft
+distances. The banks were first turned on their side in two facing rows. In
+that arrangement 52 of each bank's M4 pins faced the bank's own M4 supply
+stripes 24 nm away, where no via fits, and the router could reach none of them.
+Soft
 placement blockages 2.7 um either side of each channel's north end keep its
 mouth open for routing.
 
@@ -598,12 +600,13 @@ Power delivery
 ~~~~~~~~~~~~~~
 
 VDD and VSS bumps alternate on a 50 um grid over the L, and none sit over the
-notch. M9 (vertical) and M8 (horizontal) are meshes tied to every bump, of
-straps 2 um wide, the deck's greatest width for both layers, VDD and VSS
-alternating 3.125 um apart. Each bump stands midway between a VDD and a VSS M9
-strap, so that two straps of its own net lie under its 16 um pad; those two
-feed it in the drop analysis, along the 16 um that the pad covers. M7
-straps tie them to the planes' M6 straps and to the top's M5 and M6 grid. Each
+notch. M9 (vertical) and M8 (horizontal) are meshes tied to every bump. Their
+straps are 2 um wide, the deck's greatest width for both layers, with VDD and
+VSS alternating 3.125 um apart. Each bump stands midway between a VDD and a VSS
+M9 strap, so that two straps of its own net lie under its 16 um pad. Those two
+straps feed the bump in the drop analysis, along the 16 um that the pad covers.
+M7 straps tie the meshes to the planes' M6 straps and to the top's M5 and M6
+grid. Each
 plane has M1 and M2 rails, M5 and M6 straps and supply pins on M6. Bank supply
 pins (M4) are tied by M5 straps over each bank. In the plane each bank gets a
 pair of M5 straps halfway between each two of the core grid's, at 1.35 um
@@ -630,19 +633,19 @@ egress      ``fakeregfile_64x64``   32 (128x64 at W > 4)   top      1.2 mW each
 
 Both macros are two-port. Each bank's read clock comes through a clock gate
 enabled by the bank's read enable, and its write clock through one enabled by
-its write enable; the enables also stay on the macro's ``ren_in`` and
-``wen_in``. The macros' Liberty models count about 1.35 pJ at every edge of
-each clock pin, whether the port is used or not. Ungated, that made 5.7 mW of
-the 7.1 mW that the sign-off counted for each egress bank at the workload's
-peak (its 1.2 mW on top of the model's), and 46.9 mW of each plane's 74.3 mW.
+its write enable. The enables also stay on the macro's ``ren_in`` and
+``wen_in``. The macros' Liberty models count about 1.35 pJ at every edge of each
+clock pin, whether the port is used or not. Ungated, the clock pins made 5.7 mW
+of the 7.1 mW that sign-off counted for each egress bank at the workload's peak
+(the bank's 1.2 mW on top of the model's), and 46.9 mW of each plane's 74.3 mW.
 The egress banks then held the slice's IR drop over its share, and once each
 plane counted with its own power, the planes did. At the peak each bank is
 written and read in about a fifth of the cycles. The gates' test enables are
-tied low: the memories are not in the scan chains, and MBIST reaches them
-through the same enables. The read data are registered
-and hold while ``ren_in`` is 0. The Liberty models are
-typical only. Sign-off derates them by 10%, and figures that rest on them are
-estimates. The macros block M1 to M4, and the top routes over them on M5 to M7.
+tied low, because the memories are not in the scan chains and MBIST reaches them
+through the same enables. The read data are registered and hold while ``ren_in``
+is 0. The Liberty models are typical only. Sign-off derates them by 10%, and
+figures that rest on them are estimates. The macros block M1 to M4, and the top
+routes over them on M5 to M7.
 
 The project writes the simulation models of both macros. A read of an address in
 the cycle it is written returns X. For MBIST tests, a model reads the plusarg
@@ -655,27 +658,27 @@ hook works on RTL and on flattened netlists.
 Clocking and timing
 -------------------
 
-``clk`` comes from the PCS side and enters at the inner corner of the notch.
-``tck`` enters with the test pins and is asynchronous to ``clk``. The planes are
-clocked from their ``clk`` pin, and their outputs (``xout_*``, ``xcredit_*``,
-``mbist_done``, ``mbist_fail``) are registered.
+``clk`` comes from the PCS side. ``tck`` enters with the test pins and is
+asynchronous to ``clk``. The planes are clocked from their ``clk`` pin, and
+their outputs (``xout_*``, ``xcredit_*``, ``mbist_done``, ``mbist_fail``) are
+registered.
 
-The plane has one clock, ``clk``, which enters on the north pin edge between the
+The plane has one clock, ``clk``. It enters on the north pin edge between the
 middle lanes and reaches about 4,000 scan flip-flops and the read and write
-clock pins of the eight banks, each behind its clock gate. Its tree is built
-after placement for the flip-flops alone, with a skew limit of 20 ps and a slew
-aim of 60 ps, wires estimated at the resistance of M5 and routed on M4 to M6. A
-bank clock pin (25 fF) loads a buffer as much as a whole leaf, so the clock pins
-of the bank clock gates are kept off the clock net while the tree is built, and
-then each gate, sized to ICGx4, takes a leaf place of its own fed from the
-root's output, in the middle of its bank pair's channel. The banks are then
-clocked about 60 ps ahead of the flip-flops at the slow corner and 40 ps at the
-fast one, which reduces the hold that the bank inputs need (50 ps in the bank
-model) and costs no setup, because the paths into or out of a bank have setup
-slack to spare. Once the tree is built the constraints
-are read again, so that the port budgets count from the mean arrival at the
-flip-flops, and setup and hold are repaired at the slow and the fast corner with
-a hold margin of 12 ps.
+clock pins of the eight banks, each pin behind its clock gate. The plane's tree
+is built after placement for the flip-flops alone, with a skew limit of 20 ps
+and a slew aim of 60 ps. Its wires are estimated at the resistance of M5 and
+routed on M4 to M6. A bank clock pin (25 fF) loads a buffer as much as a whole
+leaf, so the clock pins of the bank clock gates are kept off the clock net while
+the tree is built. Each gate is then sized to ICGx4 and takes a leaf place of
+its own, fed from the root's output, in the middle of its bank pair's channel.
+The banks are then clocked about 60 ps ahead of the flip-flops at the slow
+corner and 40 ps at the fast one. This reduces the hold that the bank inputs
+need (50 ps in the bank model) and costs no setup, because the paths into or out
+of a bank have setup slack to spare. Once the tree is built, the constraints are
+read again so that the port budgets count from the mean arrival at the
+flip-flops. Setup and hold are then repaired at the slow and the fast corner
+with a hold margin of 12 ps.
 
 The slice's tree is built in the same way, on the routed plane's views. It
 balances each plane's ``clk`` pin, with the plane's own insertion delay from its
@@ -684,22 +687,22 @@ that a plane's registers and the top's are clocked alike. The 64 egress bank
 clock pins stand behind their clock gates, whose clock pins are held off the
 tree. Each gate then takes the place of a copy of its nearest register leaf
 buffer, is sized to ICGx4 and stands at its bank pin. The copies hang, eight at
-most, on branch buffers fed from three levels above that leaf, so that each of
-the tree's nets takes a few loads and not a wire to every bank of its side.
+most, on branch buffers fed from three levels above that leaf. Each of the
+tree's nets then takes a few loads and not a wire to every bank of its side.
 Leaf copies fed from two levels up had clocked the banks about 45 ps ahead of
-the registers at the slow corner and 20 ps at the fast one; one level up, as in
-the plane, had left 244 bank inputs short of hold. The gates as synthesized
-(ICGx1) clocked the banks 90 ps after the registers. Hung on the tree's own
-nets, 28 copies had loaded one buffer of the fourth level, and the port
-registers below it were clocked up to 63 ps after the port registers' mean.
+the registers at the slow corner and 20 ps at the fast one. Copies fed from one
+level up, as in the plane, had left 244 bank inputs short of hold. The gates as
+synthesized (ICGx1) clocked the banks 90 ps after the registers. Hung on the
+tree's own nets, 28 copies had loaded one buffer of the fourth level, and the
+port registers below it were clocked up to 63 ps after the port registers' mean.
 
-The port budgets count from the mean clock arrival at the port registers, the
-1,169 registers that a path from an ``in*`` or ``out*`` port reaches, and each of
-them must be clocked within 5% of the period of that mean. After the tree, a
-port register more than 20 ps from the mean is moved to the register leaf within
-40 um whose registers arrive closest to the mean. Only a leaf behind the same
-clock gate, or behind none, may take it, and a leaf takes four such registers
-at most.
+The port budgets count from the mean clock arrival at the port registers, which
+are the 1,169 registers that a path from an ``in*`` or ``out*`` port reaches.
+Each of them must be clocked within 5% of the period of that mean. After the
+tree, a port register more than 20 ps from the mean is moved to the register
+leaf within 40 um whose registers arrive closest to the mean. Only a leaf behind
+the same clock gate, or behind none, may take it, and a leaf takes four such
+registers at most.
 
 Setup is checked at SS, 0.63 V, 100 C with OCV, and hold also at FF. The budgets
 are the following:
@@ -722,9 +725,9 @@ held stable while ``done`` is high and are taken in ``tck`` once, at the rise of
 the synchronized ``done``.
 
 Full scan covers the ``clk`` domain. The TAP is not scanned. A plane has 8 scan
-chains and the top has 24 of its own, 56 at the slice. Chains are stitched by
-location after the first global placement. Clock gates take ``scan_en`` as their
-test enable and are open during shift.
+chains and the top has 24 of its own, 56 in all at the slice. Chains are
+stitched by location after the first global placement. Clock gates take
+``scan_en`` as their test enable and are open during shift.
 
 Modes
 ~~~~~
@@ -751,12 +754,12 @@ synchronized reset synchronously, because the ASAP7 scan flip-flop has no
 asynchronous reset. ``trst_n`` resets the TAP alone, asynchronously.
 
 With ``test_mode`` high (shift) the synchronizer is bypassed and ``rst_n``
-drives the core reset directly. The bypass is two gates of its own,
-``test_mode & rst_n`` and ``~test_mode & stage2``, kept through synthesis and
-layout, so that with ``test_mode`` held low no path leads from ``rst_n`` to a
-register past the synchronizer. Drawn as one gate, it carried a redundant term
-on ``rst_n`` that case analysis cannot cut, and the reset crossing check failed
-for 637 registers.
+drives the core reset directly. The bypass is two gates of its own
+(``test_mode & rst_n`` and ``~test_mode & stage2``). They are kept through
+synthesis and layout so that, with ``test_mode`` held low, no path leads from
+``rst_n`` to a register past the synchronizer. Drawn as one gate, the bypass
+carried a redundant term on ``rst_n`` that case analysis cannot cut, and the
+reset crossing check failed for 637 registers.
 
 The synchronized reset goes directly to the configuration unit, the MBIST
 sequencer, the relay registers at the top and the ``in<i>_ready`` registers.
@@ -828,24 +831,25 @@ to 4 ``clk`` cycles after the rising edge of ``tck`` that leaves Update-DR.
    credit, and a configuration request in a buffer still moves to the request
    register and is served.
 #. **Drain.** The sequencer waits until all ports report ``port_idle``
-   (``mbist_close`` seen and the dispatcher idle) and ``credits_rest`` (all 32
-   crosspoint counters at 0 and all egress slots free). This covers a cell from
-   its commit to its last beat on ``out<j>``. The two flags may reach the
-   sequencer through up to two register stages, so they are trusted from the
-   fourth cycle of the drain, and a drain takes at least 4 cycles. A drain that
-   has not ended after 8192 cycles ends the run. The ports are then released,
-   having been closed for exactly 8192 cycles, and the run ends with ``done``
-   and ``timeout`` set, ``fail`` 0, empty fail maps and no bank tested.
+   (``mbist_close`` seen and the dispatcher idle) and ``credits_rest`` (section
+   Plane selection). This covers a cell from its commit to its last beat on
+   ``out<j>``. The two flags may reach the sequencer through up to two register
+   stages, so they are trusted from the fourth cycle of the drain, and a drain
+   takes at least 4 cycles. A drain that has not ended after 8192 cycles ends
+   the run. The ports are then released, having been closed for exactly that
+   long, and the run ends with ``done`` and ``timeout`` set, ``fail`` 0, empty
+   fail maps and no bank tested.
 #. **Test.** The sequencer raises ``bist_run``. The egress engine sees it at
-   once and the plane engines two cycles later, through the relay registers.
-   When all engines report done, the sequencer takes the fail bit and both
-   maps, and in the same cycle lowers ``bist_run`` and ``mbist_close``, lowers
-   ``running`` and raises ``done``. The test takes about 6,150 cycles (5.8 us),
-   the 6,144 cycles of a plane engine and the relay registers. After
-   ``bist_run`` falls, a plane's done can stay high in the return registers for
-   four cycles. The next run raises ``bist_run`` five cycles after the fall at
-   the earliest, because the start level must rise again and the drain takes at
-   least 4 cycles, and never sees a done of the run before.
+   once and the plane engines later, through the relay registers (section
+   Plane). When all engines report done, the sequencer takes the fail bit and
+   both maps, and in the same cycle lowers ``bist_run`` and ``mbist_close``,
+   lowers ``running`` and raises ``done``. The test takes about 6,150 cycles
+   (5.8 us), which is the full test of a plane engine plus the relay registers.
+   After ``bist_run`` falls, a plane's done can stay high in the return
+   registers for four cycles. The next run raises ``bist_run`` at the earliest
+   five cycles after the fall, because the start level must rise again and the
+   drain takes at least 4 cycles. It therefore never sees a done of the run
+   before.
 
 A run that completes or times out ends with ``running`` low and ``done`` high.
 The status and the maps hold until the next rise of the start level or a core
@@ -919,19 +923,15 @@ returns. The following decisions are part of the protocol:
   cell that has not committed.
 * The egress slot is reserved at commit and returned when the last beat has left
   ``out<j>``. At most W cells of a flow are in flight, so a cell in flight
-  always has a place in the egress and the egress cannot overflow. The
-  in-flight count falls when the egress slot credit is applied at the ingress.
+  always has a place in the egress and the egress cannot overflow.
 * A crosspoint counts a cell from its first beat and returns the credit when the
   last beat has been read from the bank. A cell thus holds its crosspoint slot
   and its egress slot at once, and each credit is counted on its own.
-* Selection compares registered counters. A returned credit is registered on
-  arrival and applied in the same update as a selection. A selection and a
-  returned credit of one counter in one cycle leave it unchanged, and the
-  credit is seen by the comparison of the next cycle. The crosspoint credit
-  also passes the plane's output register and the credit register at the top.
-* The rotating pointer of each (port, output) resets to plane 3, so the first
-  tie after reset goes to plane 0, and it moves only on a commit. A cell takes
-  the lowest-numbered free egress slot of its plane.
+* Selection compares registered counters (section Plane selection). A
+  selection and a returned credit of one counter in one cycle leave it
+  unchanged, and the credit is seen by the comparison of the next cycle.
+* Ties go by the rotating pointer of each (port, output), and a cell takes the
+  lowest-numbered free egress slot of its plane (section Plane selection).
 * With one egress slot per flow and plane (W = 4) a crosspoint never holds two
   cells.
 * ``PORT_ENABLE`` and ``PLANE_ENABLE`` are sampled at commit. Committed cells

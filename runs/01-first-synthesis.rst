@@ -1,15 +1,15 @@
 First synthesis of both levels
 ==============================
 
-Synthesis of the RTL of commit 8b1a10b at the slow corner with RVT and LVT
+The RTL of commit 8b1a10b was synthesized at the slow corner with RVT and LVT
 cells, ideal clocks and wire loads by fan-out. The plane is synthesized alone,
 and the slice with the plane as a black box.
 
 Cells by type
 -------------
 
-Counted from the synthesis cell report by cell family. The second pair of
-columns is the synthesis of commit 02abddc, after the pipelining of
+The counts are taken from the synthesis cell report, by cell family. The second
+pair of columns is the synthesis of commit 02abddc, after the pipelining of
 04-rtl-pipelining.
 
 ================== ======== ======== ======== ========
@@ -33,21 +33,25 @@ Against the plan
 ----------------
 
 The plan counted 24,000 cells for the plane and 19,000 for the top's own logic,
-8,192 of them ingress buffer flip-flops. The plane came out at 18,500, under its
-estimate. The top came out at 65,800, 3.5 times its estimate, and 72,200 after
-pipelining. The flip-flops alone are 22,100: the ingress buffers (8,192), the
-rest of the eight ingress ports (about 3,800), the egress ports with their
-reorder state, response slots and output stages (about 4,000), the bank input
-registers beside the 32 egress banks (2,560), the configuration counters and
-the transport and credit stages. Every ASAP7 flip-flop with a scan twin has an
-inverted output only, so synthesis adds an inverter for most registers
-(15,300 inverters).
+8,192 of them ingress buffer flip-flops. The plane came out under its estimate.
+The top came out at 3.5 times its estimate, and higher still after pipelining.
+The top's flip-flops after pipelining fall into these groups:
+
+- the ingress buffers (8,192)
+- the rest of the eight ingress ports (about 3,800)
+- the egress ports with their reorder state, response slots and output stages
+  (about 4,000)
+- the bank input registers beside the 32 egress banks (2,560)
+- the configuration counters and the transport and credit stages
+
+Every ASAP7 flip-flop with a scan twin has an inverted output only, so synthesis
+adds an inverter for most registers.
 
 RESEQ_WINDOW
 ------------
 
 A larger window only adds to the top (deeper egress banks and more reorder
 state) and leaves the plane unchanged. The window is therefore left at 4, the
-value nearest the planned sizes. The top's count is reported as it is: nothing
-was padded or cut to reach a size. The sign-off size check holds the slice to
-38,000 cells and fails at this count; it is listed as open.
+value nearest the planned sizes. The top's count is reported as it is, and
+nothing was padded or cut to reach a size. The sign-off size check holds the
+slice to 38,000 cells. It fails at this count and is listed as open.

@@ -25,8 +25,8 @@ Slice
 
 The slice missed by 541 ps. The worst paths started at scan enable, which the
 flow constraints timed at 941 ps, and test mode, whose reset bypass reached
-every flip-flop. Global routing overflowed 225,154 tracks, 20.7% of the die
-above capacity, in the spine between the egress bank pairs::
+every flip-flop. Global routing overflowed by 225,154 tracks in the spine
+between the egress bank pairs, with 20.7% of the die above capacity::
 
    M6  ...  63.27%  ...  90588
    M2  ...  40.81%  ...  58626
@@ -50,6 +50,5 @@ What followed
 -------------
 
 The flow constraints now hold test mode low and take the scan inputs over ten
-cycles (commit 22bfca4); the slice floorplan was reworked
-(03-slice-floorplan) and the long RTL paths pipelined
-(04-rtl-pipelining).
+cycles (commit 22bfca4). The slice floorplan was reworked (03-slice-floorplan),
+and the long RTL paths were pipelined (04-rtl-pipelining).

@@ -31,7 +31,7 @@ configuration pick_beat0                     -308.3       met
 
 The transport registers u_xport<i> split the hub-to-plane route, but placement
 put them beside the dispatch registers in the hub, so the long route still
-follows them. The ingress buffer rows also sit far from the in<i> pins
-(-170 ps, 680 endpoints, wire only). Both are placement problems, taken up in
-the floorplan. Latency rose from 38 to 40 cycles of 42; all twelve bench runs
-passed after every round. The top grew from 65,793 to 72,240 cells.
+follows them. The ingress buffer rows also sit far from the in<i> pins (-170 ps,
+680 endpoints, wire only). Both are placement problems, taken up in the
+floorplan. Latency rose from 38 to 40 cycles of 42. All twelve bench runs passed
+after every round. The top grew from 65,793 to 72,240 cells.

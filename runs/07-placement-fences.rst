@@ -27,10 +27,10 @@ n/r marks an overflow that was not routed for that run.
 
 Each transport register u_xport<i> is fenced in the middle of the spine over
 input i's pins on planes 1 and 3, so that the branches west to planes 0 and 2
-are as long as the way back to the hub; the plane-input paths went from
--338 ps to +133 ps. Large ingress fences separated the buffer rows from their
-control logic, and detailed placement moved cells up to 97 um out of exclusive
-ones, so they were dropped. The remaining misses at r6 were the ingress pin
-paths (in<i>_data to the buffer rows, about 450 endpoints at -79 to -88 ps),
-which no placement brought under -80 ps; they went to the RTL
+are as long as the way back to the hub. With these fences the plane-input paths
+went from -338 ps to +133 ps. Large ingress fences separated the buffer rows
+from their control logic, and detailed placement moved cells up to 97 um out of
+exclusive ones, so they were dropped. The remaining misses at r6 were the
+ingress pin paths (in<i>_data to the buffer rows, about 450 endpoints at -79 to
+-88 ps), which no placement brought under -80 ps. They were taken up in the RTL
 (08-ingress-input-register).

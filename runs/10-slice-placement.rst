@@ -1,12 +1,12 @@
 Slice placement with pin and read-register fences
 =================================================
 
-After the input register of 08-ingress-input-register the slice missed by
-107 ps on egress read data from the far west banks. The read registers of
-egress 7 sat in the hub while their four-plane mux sat at the bank column of
-planes 1 and 3, so the data crossed the spine twice; the ingress input data
-flops of each port were spread over 140 um; egress 0's output registers sat
-140 um from its pins.
+After the input register of 08-ingress-input-register, the slice's worst misses
+were on egress read data from the far west banks. The read registers of egress 7
+sat in the hub while their four-plane mux sat at the bank column of planes 1 and
+3, so the data crossed the spine twice. The ingress input data flops of each
+port were spread over 140 um, and egress 0's output registers sat 140 um from
+its pins.
 
 ====== ========================================================== ========== ========== ========== =========
 run    change                                                     WNS (ps)   TNS (ps)   endpoints  overflow
@@ -17,14 +17,22 @@ before commit 5b1352f                                             -107.2     -1,
 3      run 2 without the egress output fence                      -95.4      -2,316     101        118,030
 ====== ========================================================== ========== ========== ========== =========
 
-Run 2 was kept (commit e6be3c9) and reproduced from the committed scripts with
-``make placed-timing-slice``: func and mbist both give -87.4 ps, -493 ps and
-13 violating endpoints. Its worst paths run from egress 3's departure register
-in the hub to its current-beat register (-87 ps), plane 2's MBIST fail output
-to the sequencer over 290 um (-62 ps), egress 7's departure to a west bank's
-read enable (-57 ps), the egress MBIST mismatch register (-40 ps), an ingress
-dispatch register (-34 ps) and out0_ready to egress 0's skid valid (-24 ps).
-The egress read loop is now split between the hub and the spine, and the
-fences cost global-route overflow (128,094 tracks against 104,576), mostly in
-the spine's east half and where the spine meets the hub at the notch corner.
-Neither the -47 ps bar nor a routable slice is reached.
+Run 2 was kept (commit e6be3c9). It was reproduced from the committed scripts
+with ``make placed-timing-slice``, and func and mbist both give the figures of
+its row. Its worst paths are these:
+
+======================================================================= ==========
+path                                                                    slack (ps)
+======================================================================= ==========
+egress 3's departure register in the hub to its current-beat register   -87
+plane 2's MBIST fail output to the sequencer, over 290 um               -62
+egress 7's departure to a west bank's read enable                       -57
+the egress MBIST mismatch register                                      -40
+an ingress dispatch register                                            -34
+out0_ready to egress 0's skid valid                                     -24
+======================================================================= ==========
+
+The egress read loop is now split between the hub and the spine. The fences cost
+global-route overflow (128,094 tracks against 104,576), mostly in the spine's
+east half and where the spine meets the hub at the notch corner. Neither the
+-47 ps bar nor a routable slice is reached.

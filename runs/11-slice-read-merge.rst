@@ -1,18 +1,18 @@
 Slice placement: egress read merge, kept nets and a wider ingress strip
 =======================================================================
 
-Run 10 left the slice at -87.4 ps and 128,094 tracks of global-route overflow.
-Counting the logical nets (through buffers) that cross a vertical line showed
-where the tracks went: about 2,300 nets crossed the middle of the spine, 1,044
-of them egress read data of the west banks, and about 2,350 crossed the 20 um
-strip between plane 1 and the hub, where the spine meets the hub. The spine's
-continuous east-west capacity is about 2,100 to 2,500 tracks, because the bank
-rows close M2 and M4 over half their length.
+Run 10 left the slice missing timing at placement and with global-route overflow
+(row 0 below). Counting the logical nets (through buffers) that cross a vertical
+line showed where the tracks went. About 2,300 nets crossed the middle of the
+spine, 1,044 of them egress read data of the west banks. About 2,350 crossed the
+20 um strip between plane 1 and the hub, where the spine meets the hub. The
+spine's continuous east-west capacity is about 2,100 to 2,500 tracks, because
+the bank rows close M2 and M4 over half their length.
 
 Each row below is one placement of the slice on the commit's scripts, judged by
 the placed timing and by global routing of the placed database (``make
 placed-timing-slice congestion-slice``). Rows 1 to 8 read the placed plane's
-views and were timed by OpenSTA; row 9 reads the routed plane's views and was
+views and were timed by OpenSTA. Row 9 reads the routed plane's views and was
 timed by the placer's own timer (see below).
 
 === ================================================================ ========== ========== ========= ==========
@@ -33,30 +33,31 @@ row change                                                           WNS (ps)   
 === ================================================================ ========== ========== ========= ==========
 
 Synthesis merged logic across the spine twice. With the read data gated at each
-bank and ORed per side, it built one AO221 per bit that took both west banks
-and the east side's result, placed it in the west and sent the east data there
-and back; the response data rode along (row 2, d_resp to r_data at -298.8 ps).
-Keeping the merged nets (``read_west``, ``read_east``) fixed the structure
-(row 3). It also folded each bank's test select into its port's read enable
-logic across the spine; keeping ``egress_ren`` took 34,000 tracks off (row 7).
-The skid registers in the output band made a wall along the hub's north edge
-and sent the read register's enable logic into the hub and back (rows 2 to 5);
-the band holds the output and credit registers only (row 6). Fencing the
-ingress registers into the hub overfilled it (row 8). Row 5 against row 4 shows
-the read merge's own gain: 100,000 tracks.
+bank and ORed per side, it built one AO221 per bit that took both west banks and
+the east side's result. That cell was placed in the west, and the east data was
+sent there and back, with the response data on the same route (row 2, d_resp to
+r_data at -298.8 ps). Keeping the merged nets (``read_west``, ``read_east``)
+fixed the structure (row 3). Synthesis also folded each bank's test select into
+its port's read enable logic across the spine. Keeping ``egress_ren`` took
+34,000 tracks off (row 7).
+
+The skid registers in the output band blocked the hub's north edge and sent the
+read register's enable logic into the hub and back (rows 2 to 5). The band holds
+the output and credit registers only (row 6). Fencing the ingress registers into
+the hub overfilled it (row 8). Row 5 against row 4 shows the read merge's own
+gain of 100,000 tracks.
 
 The rows' worst paths are single cells placed far from their register: an
 inverter at a flop's inverted output shared by the register's own hold mux and
 the hub (row 4), a bank's arrival decode (row 7), a bank's sequence flag to its
-port's match logic (row 9). Every one ends in a chain of BUFx2 slew buffers,
-which the repair after the clock tree resizes; see 12-slice-clock-tree.
+port's match logic (row 9). Each ends in a chain of BUFx2 slew buffers, which
+the repair after the clock tree resizes (12-slice-clock-tree).
 
-Rows 7 and 9 were committed (5eb8d95, f6d7c23). On the routed plane's views
-OpenSTA priced the plane's clock tree from the slew of the unbuilt clock net and
-put its registers 4.3 ns late; the placer's timer, which takes an ideal clock
+Rows 7 and 9 were committed (5eb8d95, f6d7c23). On the routed plane's views,
+OpenSTA timed the plane's clock tree from the slew of the unbuilt clock net and
+put its registers 4.3 ns late. The placer's timer, which takes an ideal clock
 without slew, is used from row 9 on.
 
-Still open: 66,363 tracks of overflow, over half of it on M6 and M4 in the spine's
-middle band and at the strip where the spine meets the hub (picture
-``doc/pictures/slice_overflow.png``), and a placed WNS of -194.1 ps against the
--47 ps bar.
+Row 9 leaves two items open. Over half of its overflow lies on M6 and M4 in the
+spine's middle band and at the strip where the spine meets the hub (picture
+``doc/pictures/slice_overflow.png``), and its placed WNS misses the -47 ps bar.

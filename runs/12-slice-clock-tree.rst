@@ -1,13 +1,14 @@
 Slice clock tree and repair
 ===========================
 
-The slice's first clock tree, on the placement of 11-slice-read-merge row 9
-(commit 4faa665, ``make cts-slice``). The tree balances the four planes' clk
-pins, with the insertion delay of the routed plane's slow view (about 213 ps),
-against the top's registers. The 64 bank clock pins are held off the tree and
-then each gets a copy of its nearest register leaf buffer, fed from two levels
-up the tree: one level up clocked the banks only 20 ps ahead of the registers
-at the slow corner, and 244 bank inputs still missed hold.
+The slice's first clock tree was built on the placement of 11-slice-read-merge
+row 9 (commit 4faa665, ``make cts-slice``). The tree balances the four planes'
+clk pins, with the insertion delay of the routed plane's slow view (about
+213 ps), against the top's registers. The 64 bank clock pins are held off the
+tree. Each then gets a copy of its nearest register leaf buffer, fed from two
+levels up the tree. Fed from one level up, the copies clocked the banks only
+20 ps ahead of the registers at the slow corner, and 244 bank inputs still
+missed hold.
 
 ============================ ==================== ====================
 clock pins                   late, SS (ps)        early, FF (ps)
@@ -17,9 +18,9 @@ bank clock pins (64)         338.6 to 409.5       167.9 to 201.6
 plane clk pins               220.6 to 230.9       108.7 to 117.1
 ============================ ==================== ====================
 
-Figures from the stage's log, derates included; 1,721 clock buffers, 45.6 mm of
-wire. A plane's registers sit about 213 ps behind its clk pin, near the top's
-median of 441.8 ps.
+The figures are from the stage's log, derates included. The tree has 1,721 clock
+buffers and 45.6 mm of wire. A plane's registers sit one insertion delay behind
+its clk pin, near the top's median of 441.8 ps.
 
 ::
 
@@ -31,18 +32,21 @@ median of 441.8 ps.
    [INFO RSZ-0032] Inserted 588 hold buffers.
    [WARNING RSZ-9913] No room was found in the rows for more hold cells.
 
-Setup meets at the slow corner after repair (+34.6 ps, placement parasitics):
-the placed misses were long wires on BUFx2 slew buffers, which repair resized.
-Hold does not: 5,464 endpoints missed, and the repair ran out of rows for hold
-buffers after 588. Most misses are shift paths into scan inputs between
-neighbouring flip-flops on skewed leaves (the flow's constraints leave scan_en
-free so that these paths get hold repair), the ingress input registers in the
-pin bands, whose clocks arrive 60 to 80 ps after the mean that the input delays
-count from, and the gated ingress buffer rows.
+Setup meets at the slow corner after repair (+34.6 ps, placement parasitics).
+The placed misses were long wires on BUFx2 slew buffers, which repair resized.
+Hold does not meet, with 5,464 endpoints missing, and the repair ran out of rows
+for hold buffers after 588. Most misses fall in three groups:
 
-``route-slice`` was not run on this database: the placed overflow (66,363
-tracks) is far above its gate of 2,000 tracks for detailed routing. Detailed
-routing, GDS and the slice's sign-off wait for it.
+- shift paths into scan inputs between neighbouring flip-flops on skewed leaves
+  (the flow's constraints leave scan_en free so that these paths get hold
+  repair)
+- the ingress input registers in the pin bands, whose clocks arrive 60 to 80 ps
+  after the mean that the input delays count from
+- the gated ingress buffer rows
+
+``route-slice`` was not run on this database, because the placed overflow
+(66,363 tracks) is far above its gate of 2,000 tracks for detailed routing.
+Detailed routing, GDS and the slice's sign-off therefore wait.
 
 Chain order and the ingress pin fences
 --------------------------------------
@@ -52,11 +56,11 @@ chain steps between the branches of two clock gates, which split near the root
 (clk reaches a gate 179 ps before its last register). Each chain now takes a
 gate's flip-flops as one run (flow/scan_stitch.tcl), which leaves 188 of 23,178
 chain steps across branches. The ingress input registers were not late against
-the mean (-16 to +11 ps); their input hold needs about 88 ps at the slow
-corner, nearly all of it the 5% derate on 430 ps of tree with no common path
-across a port, and repair put every hold buffer into the 3.24 um fence of the
-register it drove until the fence was 93% full and hold repair stopped for the
-whole design (RSZ-9913). The fences are released just before repair.
+the mean (-16 to +11 ps). Their input hold needs about 88 ps at the slow corner,
+nearly all of it the 5% derate on 430 ps of tree with no common path across a
+port. Repair put every hold buffer into the 3.24 um fence of the register it
+drove, until the fence was 93% full and hold repair stopped for the whole design
+(RSZ-9913). The fences are released just before repair.
 
 On commit 992c4fd (``make cts-slice``)::
 
@@ -64,7 +68,7 @@ On commit 992c4fd (``make cts-slice``)::
        final |       0 |   32221 |        0 |      0 |    38 |    +0.7% |   56.622 |        0.0 |      0 | u_ingress2.hol_expired$_DFFE_PP_/D
        final |       6 |    3224 |            0 |    +0.4% |  12.018 |   0.000 | u_config.pick_beat1\[46\]$_DFFE_PP_/SI
 
-Setup +56.6 ps and hold at the 12 ps margin, by the flow's estimate with
-placement parasitics; 3,224 hold buffers. The early sign-off run on that
+The flow's estimate with placement parasitics gives setup +56.6 ps and hold at
+the 12 ps margin, with 3,224 hold buffers. The early sign-off run on that
 database (``signoff run signoff/slice.toml --early``, on its DEF) passes its
 lock, placement, exceptions, constrained and sdc checks.

@@ -1,10 +1,10 @@
 Plane IR drop: bank straps and the banks' clock buffers
 =======================================================
 
-The plane's whole sign-off of run 09 failed only its IR drop: 0.432% on VDD at
-``u_bank5.u_ram`` and 0.428% on VSS at ``u_bank0.u_ram`` against 0.4%. The
-drop at a bank was spread over four parts, none of them dominant, as fitted to
-the sign-off's own segment currents (``ir/VDD.current.csv``) on ``u_bank5``:
+Once its gate-level simulation was mended, the plane's whole sign-off of run 09
+failed only its IR drop, with 0.432% on VDD at ``u_bank5.u_ram`` and 0.428% on
+VSS at ``u_bank0.u_ram`` against 0.4%. The drop at a bank was spread over four
+parts, none of them dominant, as fitted to the sign-off's own segment currents (``ir/VDD.current.csv``) on ``u_bank5``:
 
 ================================ =========
 part                             mV
@@ -28,12 +28,12 @@ then failed on VSS at a bank's clock buffer::
            fail drop/VSS: 0.46414 % (at most 0.4), 3.25 mV at clkbuf_u_bank4_u_ram_rclk (78.084, 32.94)
    SIGNOFF FAIL plane (not signed off): 26 passed; failed: ir
 
-Every other check passed: setup +116.7 ps, hold +9.6 ps. Placed at the bank's
-clock pin, the buffer (a BUFx10 that switches every cycle) was legalized onto
-the end of a row beside the bank, where the M1 and M2 rails reach past the last
-M5 strap and are fed from one side only. The buffer now goes to the middle of
-its bank pair's channel (commit faf1d03), and sign-off's ir and slack items
-alone read::
+Every other check passed, with setup +116.7 ps and hold +9.6 ps. The buffer (a
+BUFx10 that switches every cycle) was placed at the bank's clock pin and
+legalized onto the end of a row beside the bank. There the M1 and M2 rails reach
+past the last M5 strap and are fed from one side only. The buffer now goes to
+the middle of its bank pair's channel (commit faf1d03), and sign-off's ir and
+slack items alone read::
 
    PASS  slack        54 of 54 items passed
    PASS  ir           2 of 2 items passed
@@ -67,5 +67,5 @@ synthesized cells               18,524      18,518
 =============================== =========== ===========
 
 The figures stand in runs/signoff.csv. Hold at the fast corner is still the
-tightest figure of the plane; flat timing at the top reads a block's hold a few
+tightest figure of the plane. Flat timing at the top reads a block's hold a few
 ps worse than the block alone.

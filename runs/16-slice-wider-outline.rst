@@ -1,14 +1,14 @@
 Slice on a wider and taller outline
 ===================================
 
-Run 14 found two bottlenecks in turn: the 26.19 um strip where the ingress
-buses and the spine's buses enter the hub, and then, with a 46.71 um strip, the
-spine's east end, which every bus between the hub and the spine crosses. Both
-are set by the outline. The slice is now 484.785 x 266.76 um with a notch of
-161.595 x 133.38 um (commit 3c2ac4a): the strip is 46.71 um wide and the spine
-108.54 um tall, which leaves a middle band of about 50 um between the bank rows
-for M2 and M4. The die grows by 15.7% (107,770 um2 of L against 93,160), and
-the bump grid gives 45 bumps in place of 30.
+Run 14 found two bottlenecks in turn. The first was the 26.19 um strip where the
+ingress buses and the spine's buses enter the hub. With a wider strip, the
+second was the spine's east end, which every bus between the hub and the spine
+crosses. Both are set by the outline. The slice is now 484.785 x 266.76 um with
+a notch of 161.595 x 133.38 um (commit 3c2ac4a). The strip is 46.71 um wide and
+the spine 108.54 um tall, which leaves a middle band of about 50 um between the
+bank rows for M2 and M4. The die grows by 15.7% (107,770 um2 of L against
+93,160), and the bump grid gives 45 bumps in place of 30.
 
 =================================== =========== =========== ==============
 figure                              run 14      this run    how
@@ -36,9 +36,9 @@ The remaining overflow lies on M3 and M5 at plane 3's bank row in the middle of
 the spine. With it under the gate of 2,000 tracks, detailed routing started
 with its deadline of an hour.
 
-Detailed routing (``make route-slice``, deadline an hour) ran six rounds in
-13.7 minutes and stopped with 11,257 violations and some nets unrouted, so the
-stage failed and the slice has no routed database yet::
+Detailed routing (``make route-slice``) ran six rounds in 13.7 minutes. It
+stopped with 11,257 violations and some nets unrouted, so the stage failed and
+the slice has no routed database yet::
 
    [WARNING DRT-9910] 11257 violations are left after 5 rounds; this call does not close the route.
    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (9521 to 8425 in 16 passes).
@@ -57,12 +57,12 @@ metal spacing    447
 corner spacing   159
 ================ ===========
 
-The violations fall from 158,382 in the first round to 8,072 in the sixth.
-About 2,150 stand along the notch's two edges, between the ingress and egress
-pins and the notch, which the router takes as an obstruction; no wire can mend
-these, and the pins need to stand clear of the notch's boundary. Most of the
-rest lie in the spine's middle band between x 160 and 320 um, where the
-transport and read registers stand, and at the spine's mouth into the hub.
+The violations fall from 158,382 in the first round to 8,072 in the sixth. About
+2,150 stand along the notch's two edges, between the ingress and egress pins and
+the notch, which the router takes as an obstruction. No wire can mend these, and
+the pins need to stand clear of the notch's boundary. Most of the rest lie in
+the spine's middle band between x 160 and 320 um, where the transport and read
+registers stand, and where the spine enters the hub.
 
 Pins clear of the notch
 -----------------------
@@ -86,6 +86,7 @@ stopped at extraction, which keeps no parasitics for a layout with shorts::
 
    [ERROR RCX-0577] 352 faults of the layout; no parasitics are kept.
 
-So the slice has a routed database (picture ``doc/pictures/slice_routed.png``)
-but no GDS, parasitics or sign-off yet. The shorts are the next work: an ECO
-round on the routed database, or more room at the lower bank row.
+The slice therefore has a routed database (picture
+``doc/pictures/slice_routed.png``) but no GDS, parasitics or sign-off yet. The
+shorts are the next work, by an ECO round on the routed database or by more room
+at the lower bank row.

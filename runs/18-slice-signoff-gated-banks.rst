@@ -9,18 +9,18 @@ to its end.
 Causes and fixes
 ----------------
 
-IR drop. The sign-off's power run counted 7.1 mW for each of the 32 egress
-banks at the workload's peak, 226 mW of the slice's 290 mW: 1.2 mW from the
-specification's figure and 5.7 mW from the memory model's energy of 1.345 pJ at
-every edge of each clock pin, used or not. Halving each layer's resistance in
-turn on the routed slice showed no layer holding most of the drop (M8 and M9
-0.6% each, M7 0.4%, M5 and M6 together 0.7%), and the drop stood at 11 to 18
-mV along both bank rows, not only at the west end. Each egress bank's read and
-write clocks now come through a clock gate enabled by that port's own enable
-(commit ad6096f). At the peak each bank is written and read in about a fifth of
-the cycles, and the power run reads 2.44 mW a bank and 144 mW for the slice.
-The bench passes unchanged. This is the one RTL change since the freeze, and
-the IR report is its reason.
+IR drop. The sign-off's power run counted 7.1 mW for each of the 32 egress banks
+at the workload's peak, 226 mW of the slice's 290 mW. Of each bank's 7.1 mW,
+1.2 mW was the specification's figure and 5.7 mW came from the memory model's
+energy of 1.345 pJ at every edge of each clock pin, used or not. Halving each
+layer's resistance in turn on the routed slice showed no layer holding most of
+the drop (M8 and M9 0.6% each, M7 0.4%, M5 and M6 together 0.7%). The drop stood
+at 11 to 18 mV along both bank rows, not only at the west end. Each egress
+bank's read and write clocks now come through a clock gate enabled by that
+port's own enable (commit ad6096f). At the peak each bank is written and read in
+about a fifth of the cycles, and the power run reads 2.44 mW a bank and 144 mW
+for the slice. The bench passes unchanged. This is the one RTL change since the
+freeze, and the IR report is its reason.
 
 Before the clock tree, each gate's clock pin is held off it in place of the
 bank pin. After it, the gate takes the place of the leaf copy that the bank pin
@@ -28,35 +28,36 @@ had before, fed from the same net two levels up, and is sized to ICGx4. As
 synthesized (ICGx1), the gates clocked the banks 90 ps after the registers
 (median, slow corner). At ICGx4 the banks are clocked 19 ps ahead at the slow
 corner and 5 ps at the fast one, and global routing's repair inserted 6,375
-hold buffers, against about 9,500 in run 17.
+hold buffers, against 9,957 to 10,765 in
+run 17.
 
 DRC. Every DRC window of run 17 held markers of the deck's M9 maximum width
-(M9.W.5, 2 um); the M9 straps were 5.25 um wide. They are now 2 um wide, VDD
-and VSS alternating 3.125 um apart as on M8, and each bump stands midway between
-a VDD and a VSS strap, so that two straps of its own net lie under its 16 um
-pad. The bump list names those two straps, and the sign-off's sources and both
-IR scripts feed each bump to them (commit fc2fa35). The other rules that the
-raw windows of run 17 held beyond the stock list (GCUT.AUX.1, M4.W.5, M5.W.5,
-M2.A.1 and a few more) lay within 0.65 um of a window's edge, in the margin
-that the sign-off cuts around each window and does not count. GCUT.AUX.1 in
-particular marks a gate cut of an SDFHx1 or DECAPx10 whose gate stands just
+(M9.W.5, 2 um), and the M9 straps were 5.25 um wide. They are now 2 um wide,
+with VDD and VSS alternating 3.125 um apart as on M8. Each bump stands midway
+between a VDD and a VSS strap, so that two straps of its own net lie under its
+16 um pad. The bump list names those two straps, and the sign-off's sources and
+both IR scripts feed each bump to them (commit fc2fa35). The other rules that
+the raw windows of run 17 held beyond the stock list (GCUT.AUX.1, M4.W.5,
+M5.W.5, M2.A.1 and a few more) lay within 0.65 um of a window's edge, in the
+margin that the sign-off cuts around each window and does not count. GCUT.AUX.1
+in particular marks a gate cut of an SDFHx1 or DECAPx10 whose gate stands just
 outside the cut.
 
 Electrical. The flow's constraints hold test_mode low, and the router's repair
 then read no slew on the test_mode buffer tree, which the sign-off checks in
-every mode. With a quarter of each slew limit kept in hand (commit ad6096f),
-one wire was still over: 60 fF from a BUFx8 to the test_mode pins of planes 1
-and 3 and a buffer near plane 2, 323.4 ps at the slow corner against 320 (the
-project's own extraction and OpenSTA read 323.35). The routed repair now lifts
-the case on test_mode and keeps the flow's slew margin (commit 7ddfc1d): it
-buffered 19 nets, and that pin reads 184.7 ps. The input ports out0_ready and
-out7_ready, which had each reached a logic gate beside their input buffers,
-keep a buffer of their own through every repair (commit e2cf3ef).
+every mode. With a quarter of each slew limit kept in hand (commit ad6096f), one
+wire was still over. It carried 60 fF from a BUFx8 to the test_mode pins of
+planes 1 and 3 and a buffer near plane 2, and read 323.4 ps at the slow corner
+against 320 (the project's own extraction and OpenSTA read 323.35). The routed
+repair now lifts the case on test_mode and keeps the flow's slew margin (commit
+7ddfc1d). It buffered 19 nets, and that pin reads 184.7 ps. The input ports
+out0_ready and out7_ready, which had each reached a logic gate beside their
+input buffers, keep a buffer of their own through every repair (commit e2cf3ef).
 
-Net names. Synthesis names the constant-low net after the first output port
-that it ties (scan_out[32]). Once that port had a buffer of its own, the tie's
-net to the new clock gates' test pins kept the name, and parasitics written
-under it landed on the port's net: flat timing failed on two drivers without
+Net names. Synthesis names the constant-low net after the first output port that
+it ties (scan_out[32]). Once that port had a buffer of its own, the tie's net to
+the new clock gates' test pins kept the name, and parasitics written under it
+landed on the port's net. Flat timing then failed on two drivers without
 parasitics. Such nets are renamed before the clock tree (commit ad6096f).
 
 Stopped run on commit e2cf3ef
@@ -73,9 +74,9 @@ the IR drop and the electrical items, to route the test_mode fix::
    VDD  Worstcase IR drop: 8.68e-03 V   Percentage drop: 1.24 %   (clkbuf_5_8_0_clk, 278.7 94.8)
    VSS  Worstcase IR drop: 1.00e-02 V   Percentage drop: 1.43 %   (rebuffer16271, 149.6 80.5)
 
-LVS, gatesim, equivalence, crossings, slack, power and the other checks that
-had finished passed. 69 of the 265 DRC windows had run, and no marker beyond
-the stock rules lay inside its window.
+LVS, gatesim, equivalence, crossings, slack, power and the other checks that had
+finished passed. Of the 265 DRC windows, 69 had run, and no marker beyond the
+stock rules lay inside its window.
 
 Whole sign-off on commit d0164c2
 --------------------------------
@@ -94,9 +95,9 @@ size stays open (signoff/pending)::
    SIGNOFF FAIL slice (not signed off): 27 passed; failed: levels; open: size
 
 Setup was +6.6 ps at the slow corner (func and mbist, plane 2 into egress bank
-(2, 5)), hold +2.4 ps at the fast corner (shift, scan_in[53]). The levels check
-wants a run of the plane's own on the same GDS and RTL, and the plane's last
-run was older than the egress bank's RTL. The plane's whole run on that RTL
+(2, 5)), and hold +2.4 ps at the fast corner (shift, scan_in[53]). The levels
+check wants a run of the plane's own on the same GDS and RTL, and the plane's
+last run was older than the egress bank's RTL. The plane's whole run on that RTL
 passed, and the slice's power and IR drop were then run again (build folder
 signoff_pi) with each plane counted at its own run's 74.3 mW::
 
@@ -104,21 +105,21 @@ signoff_pi) with each plane counted at its own run's 74.3 mW::
            fail drop/VDD: 4.6571 % (at most 2), 32.6 mV at u_plane0 (69.414, 228.603)
            fail drop/VSS: 5.0386 % (at most 2), 35.3 mV at u_plane2 (69.414, 37.773)
 
-So the top's drop at the planes' pins had never been judged: with the planes at
-no power the sign-off read 1.24% and 1.43%. The memory models' clock energy
-made 46.9 mW of each plane's 74.3 mW, as at the egress banks.
+The top's drop at the planes' pins had therefore never been judged. With the
+planes at no power, the sign-off had read 1.24% and 1.43%. The memory models'
+clock energy made 46.9 mW of each plane's 74.3 mW, as at the egress banks.
 
 Gated crosspoint banks
 ----------------------
 
 Each crosspoint bank's read and write clocks now come through clock gates too
 (commit de7ef00), placed like the egress banks' in the plane's tree, and the
-plane's power run reads 37.8 mW. Two faults were found on the way: the plane's
+plane's power run reads 37.8 mW. Two faults were found on the way. The plane's
 tree script first took the gates for leaf drivers and hung a gate's clock pin on
-its own enable net (flat timing then passed, because the banks had no clock),
-and the plane's design list lacked the clock gate's source, which the coverage
+its own enable net (flat timing then passed, because the banks had no clock).
+The plane's design list also lacked the clock gate's source, which the coverage
 build needs. The mutant draw of the plane then left one new survivor, a gate
-enable stuck at 1, which changes only power; the memory models now stop the
+enable stuck at 1, which changes only power. The memory models now stop the
 simulation at a clock edge on a port whose enable is low, and the draw catches
 it. The plane's whole sign-off passes on commit de7ef00::
 
@@ -142,13 +143,13 @@ other items failed::
            fail drop/VDD: 2.4511 % (at most 2), 17.2 mV at u_plane0 (69.414, 228.603)
            fail drop/VSS: 2.6899 % (at most 2), 18.8 mV at u_plane2 (69.414, 37.773)
 
-With the tree changed by the planes' new insertion delay, the egress bank
-gates' clock pins, fed straight from a net two levels up, read up to 352 ps of
-slew. Each gate now takes the leaf copy that the bank pin had before, beside
-it (commit 2236ae3). The router's repair had read the out1_ready paths at
-+1.0 ps where the sign-off read -18.2 ps, so the routed repair now aims for
-20 ps of setup slack; it ended at +21.3 ps by its own extraction, with no
-routing violation.
+With the tree changed by the planes' new insertion delay, the egress bank gates'
+clock pins, fed straight from a net two levels up, read up to 352 ps of slew.
+Each gate now takes the leaf copy that the bank pin had before, beside it
+(commit 2236ae3). The router's repair had read the out1_ready paths at +1.0 ps
+where the sign-off read -18.2 ps, so the routed repair now aims for 20 ps of
+setup slack. It ended at +21.3 ps by its own extraction, with no routing
+violation.
 
 Whole sign-off on commit 1f20972
 --------------------------------
@@ -170,21 +171,21 @@ Whole sign-off on commit 1f20972
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF FAIL slice (not signed off): 26 passed; failed: clocks; open: size, ir
 
-The port skew item is new: with the gates behind leaf copies of their own, the
-tree's skew over the registers of clk rose to 142.1 ps at the slow corner (79.4
-ps on the layout of commit d0164c2), and five egress port registers stand over
+The port skew item is new. With the gates behind leaf copies of their own, the
+tree's skew over the registers of clk rose to 142.1 ps at the slow corner
+(79.4 ps on the layout of commit d0164c2). Five egress port registers stand over
 the limit. It is listed in signoff/pending as slice:clocks, for the next run of
 the tree.
 
 Setup is +26.5 ps at the slow corner (func and mbist, plane 2 into egress bank
 (2, 7)) and hold +8.2 ps at the fast corner in every mode. The mutant draw
-leaves survivors 1 and 96, as listed in 05-function-signoff. The slice's own
-figures on this layout: flat timing with the planes' netlists passes every
-mode and corner (setup +30.7 ps, hold +2.6 ps at the slow corner and +7.7 ps at
-the fast one), the scan shift passes through all 56 chains and the four-state
-check on all 25 control outputs, no cell is SLVT, and the channels pass. The
-placed slack reads -51.7 ps on two endpoints (out4_ready into egress port 4),
-over the -47 ps bar of the placed slice, which the routed repair then closes.
+leaves survivors 1 and 96, as listed in 05-function-signoff. On this layout,
+flat timing with the planes' netlists passes every mode and corner (setup
++30.7 ps, hold +2.6 ps at the slow corner and +7.7 ps at the fast one). The scan
+shift passes through all 56 chains, and the four-state check passes on all 25
+control outputs. No cell is SLVT, and the channels pass. The placed slack reads
+-51.7 ps on two endpoints (out4_ready into egress port 4), over the -47 ps bar
+of the placed slice, which the routed repair then closes.
 
 Figures
 -------
@@ -206,10 +207,10 @@ global-route overflow, slice                    206 tracks; detailed route 0
 top's own cells, sign-off                       75,222 (limit 38,000)
 =============================================== ======================================
 
-Not done: the top's drop at the planes' pins stays over its share, and the
-port skew fails. Denser M7 straps over the planes, the one layer of the top's
-grid left below the 2 um rule's reach, are the next step for the drop. The
-project's own report at 1.25 times peak (make ir-peak-slice) reads
-1.885% (VDD) and 2.178% (VSS) against 2.5%, worst in the spine at (149.6, 81.3)
-um and not at the planes: the two analyses differ in how a plane's current
-reaches its pins, which was not settled in this run.
+Two items are not done. The top's drop at the planes' pins stays over its share,
+and the port skew fails. Denser M7 straps over the planes, the one layer of the
+top's grid left below the 2 um rule's reach, are the next step for the drop. The
+project's own report at 1.25 times peak (make ir-peak-slice) reads 1.885% (VDD)
+and 2.178% (VSS) against 2.5%. Its worst point is in the spine at
+(149.6, 81.3) um and not at the planes. The two analyses differ in how a plane's
+current reaches its pins, which was not settled in this run.

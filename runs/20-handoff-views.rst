@@ -1,22 +1,23 @@
 Hand-off views of both levels, and the slice's drop analysis run again
-=====================================================================
+======================================================================
 
-The requirements hand over GDS, abstracts and timing models of the plane and
-the slice. Only the plane's abstract and timing views were written so far,
-because the slice reads them. ``make views-slice`` now writes the routed
-slice's LEF and a Liberty view for each of SS, TT and FF on the layout of run
-19 (commit c49eb36), and ``make handoff`` collects both levels' views in
-``build/handoff/`` (commit 5f6b2db).
+The requirements ask for GDS, abstracts and timing models of the plane and the
+slice to be handed over. Until this run only the plane's abstract and timing
+views had been written, because the slice reads them. ``make views-slice`` now
+writes the routed slice's LEF and a Liberty view for each of SS, TT and FF on
+the layout of run 19 (commit c49eb36), and ``make handoff`` collects both
+levels' views in ``build/handoff/`` (commit 5f6b2db).
 
 Timing views
 ------------
 
 Each corner is written in a session with only that corner's libraries loaded,
-the slice's with the plane's view of the same corner, from the functional
-constraints without driving cells and with parasitics extracted from the
-routed layout. With several corners in one session the fast view would get the
-slow clock-to-output and hide hold misses at the next level. The clock-to-output
-arcs of the three views differ as the corners do::
+and the slice's session also loads the plane's view of the same corner. The
+views are written from the functional constraints without driving cells, with
+parasitics extracted from the routed layout. With several corners in one session
+the fast view would get the slow clock-to-output and hide hold misses at the
+next level. The clock-to-output arcs of the three views differ as the corners
+do::
 
    view                 rising-edge arcs   clock-to-output (ps)
    xbar_plane_ss.lib          1,282         318.3 to 798.8
@@ -35,11 +36,11 @@ Abstract of the L
 
 The abstract writer obstructs every layer over the bounding box, which would
 cover the notch where the lane PCS is placed. ``scripts/lef_outline.py`` cuts
-each such obstruction to the outline of ``DIE_AREA`` (two rectangles for the
-L) and refuses an abstract with a pin or shape outside the outline. On the
-slice it cut 20 obstructions; the 1,195 pins all lie inside the L. Given
-``tests/cases/lef_pin_in_notch.lef`` (a pin in the notch) it stops with an
-error (``make test-figures``, case lef-outline).
+each such obstruction to the outline of ``DIE_AREA`` (two rectangles for the L)
+and refuses an abstract with a pin or shape outside the outline. On the slice it
+cut 20 obstructions, and the 1,195 pins all lie inside the L. Given
+``tests/cases/lef_pin_in_notch.lef`` (a pin in the notch) it stops with an error
+(``make test-figures``, case lef-outline).
 
 The drop at the planes' pins, run again
 ---------------------------------------

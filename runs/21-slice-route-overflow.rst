@@ -1,16 +1,15 @@
 The slice's global-route overflow
 =================================
 
-Detailed routing of the slice started from global-route overflow and then
-closed with no violation. Two figures were read from the same route of commit
-c49eb36. The router ended its 50 extra rounds at 161 tracks of overflow, with
-31 gcell edges short of tracks outright. The congestion report of that first
-route counts 394 tracks over the capacity that global routing leaves to
-detailed routing (15% of M2 to M5 is held back). The stage then repairs
-design and timing and routes the changed nets again, and detailed routing
-starts from the last of those routes, which ended at 60 tracks over that
-capacity, on 60 gcell edges that all still had free tracks. The flow's check
-read the first route's 394.
+Detailed routing of the slice started from global-route overflow and then closed
+with no violation. Two figures were read from the same route of commit c49eb36.
+The router ended its 50 extra rounds at 161 tracks of overflow, with 31 gcell
+edges short of tracks outright. The congestion report of that first route counts
+394 tracks over the capacity that global routing leaves to detailed routing (15%
+of M2 to M5 is held back). The stage then repairs design and timing and routes
+the changed nets again. Detailed routing starts from the last of those routes,
+which ended at 60 tracks over that capacity, on 60 gcell edges that all still
+had free tracks. The flow's check read the first route's 394.
 
 Where the overflow lies
 -----------------------
@@ -59,41 +58,41 @@ B          409         0            115         13            +19.0 ps        +2
 All three routed with no violation. The last column is setup and hold in ps
 after the routed repair, by the router's own extraction, not the sign-off's.
 
-Both fixes removed the edges that lacked tracks outright and took the peak
-down from 41 to 13 tracks in a 2 um bin, but neither took the overflow over the
-reserved capacity to zero. What is left is spread over the middle of the spine
-in single tracks, where the input wires from the transport stages to planes 0
-and 2 and the read data of the western banks on their way to the read
-registers cross the spine's middle. It reflects the spine's capacity for that
-traffic rather than a local crowding, and the outline is frozen.
+Both fixes removed the edges that lacked tracks outright and took the peak down
+from 41 tracks in a 2 um bin to 17 (A) and 13 (B). Neither took the overflow over the reserved
+capacity to zero. What is left is spread over the middle of the spine in single
+tracks, where the input wires from the transport stages to planes 0 and 2 and
+the read data of the western banks on their way to the read registers cross the
+spine's middle. It reflects the spine's capacity for that traffic rather than a
+local crowding, and the outline is frozen.
 
 What the flow does now
 ----------------------
 
 A lacked no track anywhere and ended the stage at 56 tracks with timing
-unchanged, so it was taken into the flow (commit ab0b62e) and the slice's whole
-sign-off was run on it from a fresh clone. Two checks that the slice of c49eb36
-had passed then failed::
+unchanged. It was therefore taken into the flow (commit ab0b62e), and the
+slice's whole sign-off was run on it from a fresh clone. Two checks that the
+slice of c49eb36 had passed then failed::
 
    FAIL  electrical   18 of 19 items passed
            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
    FAIL  lvs          6 of 7 items passed
            fail wells: 4 n-wells reach no tap (fill every row): 138.807,186.03 um, ...
 
-The blockages stopped at each plane's width, so that in the rows beside the
-channel between planes 0 and 1 a 2 um piece of fill stood between two blocked
-stretches, with no tap of its own and no fill on either side to carry its
-n-well to one. The new placement also left ``rst_n`` driving its reset bypass
-gate, which is held as synthesized, beside a repair buffer. At c49eb36 a slew
-repair buffer had taken all of its loads. The flow inserts no buffer of its
-own there, so the port buffer check depends on what repair does; this stays a
-weakness of the flow.
+The blockages stopped at each plane's width. In the rows beside the channel
+between planes 0 and 1, a 2 um piece of fill therefore stood between two blocked
+stretches, with no tap of its own and no fill on either side to carry its n-well
+to one. The new placement also left ``rst_n`` driving its reset bypass gate,
+which is held as synthesized, beside a repair buffer. At c49eb36 a slew repair
+buffer had taken all of its loads. The flow inserts no buffer of its own there,
+so the port buffer check depends on what repair does. This stays a weakness of
+the flow.
 
 A was taken back (commit 32ae6b4), since it gained four tracks for two new
-failures, and B ended the stage at 115 tracks. The slice keeps the layout of
+failures. B ended the stage at 115 tracks. The slice keeps the layout of
 c49eb36. The route stage's check now reads the overflow where detailed routing
-starts, at the end of the global route stage, and its threshold is lowered
-from 2,000 tracks of the first route to 75 at the end of the stage, a quarter
-above the 60 that the slice reaches, so that a placement that crowds the spine
-further stops before detailed routing. The check was seen to stop at a
+starts, at the end of the global route stage. Its threshold is lowered from
+2,000 tracks of the first route to 75 at the end of the stage, a quarter above
+the 60 that the slice reaches. A placement that crowds the spine further
+therefore stops before detailed routing. The check was seen to stop at a
 threshold of 50.

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, from the flow's
 placement parasitics unless the row names another source (final report,
-sign-off); hold is at the fast corner.
+sign-off). Hold is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ sign-off); hold is at the fast corner.
      - +26.45 (final report)
      - 0
      - n/r
-     - 284
+     - n/r
      - 0 (router)
      - n/a
      - n/a
@@ -236,7 +236,7 @@ sign-off); hold is at the fast corner.
      - pass (sign-off slack)
      - 0
      - pass
-     - 284
+     - n/r
      - 0 (router); sign-off DRC unfinished
      - 75,465 (top's own)
      - n/a
