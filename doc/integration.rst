@@ -1,82 +1,98 @@
 Cardamom-XBAR integration notes
 ===============================
 
-The slice is an L-shaped hard block of W x H with the lane PCS in a notch of W/3
-x H/2 at its north-east corner. Its ingress ports face the PCS on the notch's
-west-facing edge and its egress ports on the notch's south-facing edge. The
-outline at the first cut was 432 x 242 um with a notch of 144 x 121 um. It now
-stands at 484.785 x 266.76 um with a notch of 161.595 x 133.38 um, and is fixed
-at RTL freeze (*Cardamom-XBAR specification*, section Floorplan).
-The slice is delivered as GDS, LEF, Liberty, netlist, SPEF and SDC, with the pin
-order below and the bump and strap map.
+The slice is an L-shaped hard block of 484.785 x 266.76 um with the lane PCS in
+a notch of 161.595 x 133.38 um at its north-east corner. Its ingress ports face
+the PCS on the notch's west-facing edge and its egress ports on the notch's
+south-facing edge. The outline is fixed at RTL freeze (*Cardamom-XBAR
+specification*, section Floorplan). The four planes are hard blocks inside the
+slice and are delivered with it.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels from the routed databases.
+``make handoff`` writes the views of both levels from the routed databases into
+``build/handoff/plane`` and ``build/handoff/slice``. Release 1.0 lists the files
+with their sizes and the commit that built them in runs/23-release.rst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 72
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the slice with the four planes' layout merged in, and the plane alone
-   * - LEF
-     - pins, supply pins (M9 straps at the slice, M6 straps at the plane) and
-       obstructions on every layer. The slice's obstructions cover the L only,
-       so the notch is free for the PCS.
-   * - Liberty
-     - one view for each of SS, TT and FF, each written with only that corner's
-       libraries loaded, from the functional constraints without driving cells,
-       with parasitics extracted from the routed layout. The slice's views read
-       the plane's view of the same corner.
-   * - netlist, SPEF
-     - the final netlist and the parasitics extracted from the routed DEF
-   * - SDC
-     - the constraints of every mode (``func``, ``shift`` or ``mbist``, chosen by
-       the ``SIGNOFF_MODE`` environment variable, ``func`` by default) and the
-       port drivers in a file of their own
+   * - ``xbar_<level>.gds``
+     - layout. The slice's holds the four planes' layout merged in.
+   * - ``xbar_<level>.lef``
+     - abstract with signal pins, supply pins (M9 straps at the slice, M6 straps
+       at the plane) and obstructions on every layer. The slice's obstructions
+       cover the L only, so the notch is free for the PCS.
+   * - ``xbar_<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views at SS (0.63 V, 100 C), TT and FF. Each is written with only
+       that corner's libraries loaded, from the functional constraints without
+       driving cells, with parasitics extracted from the routed layout. The
+       slice's views read the plane's view of the same corner.
+   * - ``xbar_<level>.v``
+     - final netlist, with the scan chains and the hold and repair buffers
+   * - ``xbar_<level>.spef``
+     - parasitics extracted from the routed DEF. ASAP7 has one set of extraction
+       rules, so this one file serves the slow and the fast corner, as it does in
+       sign-off.
+   * - ``<level>.sdc``, ``<level>_drivers.sdc``
+     - the constraints of every mode as sign-off reads them, and the port
+       drivers in a file of their own
+   * - ``integration.rst``, ``bumps.csv``, ``slice_bumps.toml`` (slice only)
+     - these notes, the bump list and the bumps as sign-off's power sources
 
-The Liberty views give only the timing seen at the ports: the setup and hold of
-each input and the clock-to-output of each output. Paths between registers
-inside the slice are timed by its sign-off and by the flat analysis of the
-whole slice.
+One SDC holds the three modes. The mode is taken from the ``SIGNOFF_MODE``
+environment variable (``func``, ``shift`` or ``mbist``), and a plain read gives
+``func``. The SDC sources the installed sign-off's ``/opt/signoff/sdc.tcl``,
+whose procedures count the port delays from the mean clock arrival at the
+registers. Setup is timed with the SS view and hold with the FF view. The
+Liberty views give only the timing seen at the ports, which is the setup and
+hold of each input and the clock-to-output of each output. Paths between
+registers inside a level are timed by its sign-off and by the flat analysis of
+the whole slice.
 
 PCS-edge pin order
 ------------------
 
 Lane 0 is nearest the inner corner of the notch on both edges, and the lanes
-follow in order away from the corner. Within the group of lane i the pins are
-placed in the order valid, sop, data[0] to data[63], ready, going away from the
-corner. This is the planned order, and the pin placement script implements it.
+follow in order away from the corner. ``rst_n`` is the first pin of the ingress
+edge and ``clk`` the first of the egress edge, each 1 um from the corner. Within
+the group of lane i the pins lie in the order valid, sop, ready, data[0] to
+data[63], going away from the corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 28 12 20 40
 
    * - edge
+     - layer
      - lanes from the inner corner
      - pins of lane group i, away from the corner
    * - notch west-facing edge (ingress)
+     - M4
      - 0 to 7, northward
-     - ``in<i>_valid``, ``in<i>_sop``, ``in<i>_data[0]`` to ``in<i>_data[63]``,
-       ``in<i>_ready``
+     - ``in<i>_valid``, ``in<i>_sop``, ``in<i>_ready``, ``in<i>_data[0]`` to
+       ``in<i>_data[63]``
    * - notch south-facing edge (egress)
+     - M5
      - 0 to 7, eastward
-     - ``out<i>_valid``, ``out<i>_sop``, ``out<i>_data[0]`` to
-       ``out<i>_data[63]``, ``out<i>_ready``
+     - ``out<i>_valid``, ``out<i>_sop``, ``out<i>_ready``, ``out<i>_data[0]``
+       to ``out<i>_data[63]``
 
-A lane group has 67 pins and each edge 536. Within a group, k is 0 for valid, 1
-for sop, 2 + n for data[n] and 66 for ready, and pin k of lane group i is pin
-67i + k counted from the inner corner. At the first-cut outline the edges are
-121 um (ingress) and 144 um (egress) long, an average pitch of 0.23 um and 0.27
-um. The exact positions are those of the slice LEF.
+A lane group has 67 pins and each edge 537 with the clock or reset pin. Within a
+group, k is 0 for valid, 1 for sop, 2 for ready and 3 + n for data[n]. Pin k of
+lane group i is then pin 1 + 67i + k counted from the inner corner. Each group
+is spread over an eighth of its edge on every second track or wider, and each
+pin is 0.2 um long and stands 80 nm inside the notch edge. The exact positions
+are those of the slice LEF. ``make pin-order-slice`` checks the hand-off
+abstract against this order.
 
-``clk`` and ``rst_n`` enter at the inner corner. The TAP and scan pins (``tck``,
-``tms``, ``tdi``, ``trst_n``, ``tdo``, ``scan_en``, ``test_mode``, ``scan_in``,
-``scan_out``) are on the south edge.
+The TAP and scan pins (``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are on the south edge,
+east of the hub's west boundary, in name order.
 
 Clocks and resets
 -----------------
@@ -94,6 +110,29 @@ signal          source                       requirement
 ``test_mode``   tester                       0 in function and MBIST
 ``scan_en``     tester                       0 in function and MBIST
 ==============  ===========================  =================================
+
+The slice's clock tree starts at the ``clk`` pin. Chip integration balances the
+fabric element's clock against the insertion delay below, from the ``clk`` pin
+to each group of clock sinks in ``func`` on the final netlist with extracted
+parasitics (``make clock-tree-slice`` on the release layout, runs/23-release.rst).
+A plane's figure is the arrival at its ``clk`` pin plus the mean insertion
+inside it.
+
+=======  =================================  ======  =======  =======  =======  =======
+corner   clock sinks                        count   min      mean     max      skew
+                                                    (ps)     (ps)     (ps)     (ps)
+=======  =================================  ======  =======  =======  =======  =======
+SS       the top's registers                23,204  495.6    546.5    587.4    91.8
+SS       egress bank clock pins             64      454.3    517.1    553.3    99.0
+SS       planes' registers, mean            4       507.4    511.4    515.7    8.3
+FF       the top's registers                23,204  269.3    299.1    339.5    70.2
+FF       egress bank clock pins             64      246.8    279.2    295.4    48.5
+FF       planes' registers, mean            4       304.0    305.6    306.9    2.9
+=======  =================================  ======  =======  =======  =======  =======
+
+The registers on the port paths arrive within 32.6 ps (SS), 33.0 ps (TT) and
+32.3 ps (FF) of their mean, against 5% of the period (47.05 ps). The clock slew at the registers is 56.9 ps at TT, against
+60 ps.
 
 The ports are timed against the following budgets outside the slice:
 
@@ -175,6 +214,9 @@ The ports reopen when the run ends, before step 7, and traffic resumes without a
 reset. A run is aborted by step 7 at any time before it ends, or by a TAP reset.
 After the ports reopen, the same result can be read through the configuration
 registers ``MBIST_STATUS``, ``MBIST_FAIL_PLANE`` and ``MBIST_FAIL_EGRESS``.
+The sign-off's gate-level simulation runs these steps on each level's final
+netlist (``test=mbist``, ``mbist_fault``, ``mbist_stall``, ``mbist_reset`` and
+``reset_tap``).
 
 Power
 -----
@@ -182,6 +224,14 @@ Power
 Supply enters only through the bump array. VDD and VSS bumps alternate at a
 pitch of 50 um over the L, and none sit over the notch. M8 and M9 of the slice
 carry power only and are tied to every bump. Signals of the slice use M1 to M7.
+
+The power at the peak is taken from the workload run (``test=workload``) on the
+final netlist with extracted parasitics, at TT, over the window in which every
+port is offered one cell each 10.24 cycles with every ``out<j>_ready`` high
+(1,099.6 to 3,169.8 ns of the run). The slice draws 294.5 mW with the four
+planes, and one plane alone 37.81 mW in its own run. The memories are counted
+with their Liberty power and a further 1.2 mW for each egress bank and 2.0 mW for
+each crosspoint bank, so these figures are on the high side.
 
 Bump and strap map
 ~~~~~~~~~~~~~~~~~~
@@ -224,3 +274,70 @@ M1, M2  horizontal  0.018      0.54           standard cell rails
 Each plane is fed on its M6 supply pins from the M7 straps that cross it. In the
 drop analyses each bump feeds the two M9 straps of its net under its pad along
 the whole 16 um that the pad covers, at eight abutting points 2 um apart on each.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply at 1.25 times the peak power, shared as 2.5% for
+the slice's grid from the bumps to the planes' pins and 0.5% for the plane's
+grid (2.0% and 0.4% at the peak itself). The figures below are from the clean
+sign-off run of commit 7314033 (runs/22-clean-signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - analysis
+     - limit
+     - VDD, worst instance (x, y in um)
+     - VSS, worst instance (x, y in um)
+   * - plane, sign-off, at the peak
+     - 0.4%
+     - 0.234%, ``rebuffer2081``
+     - 0.270%, ``rebuffer2082``
+   * - plane, 1.25 times the peak
+     - 0.5%
+     - 0.410%, ``clkbuf_0_clk`` (68.42, 41.85)
+     - 0.430%, ``rebuffer2081`` (59.08, 56.70)
+   * - slice, 1.25 times the peak
+     - 2.5%
+     - 1.914%, ``PHY_EDGE_ROW_302_14_Left_3103`` (217.73, 82.89)
+     - 2.006%, ``PHY_EDGE_ROW_301_14_Left_3102`` (217.73, 82.62)
+   * - slice flattened with the planes' own cells and grids, 1.25 times the
+       peak
+     - 3%
+     - 1.980%, ``u_plane0/u_bank0.u_ram`` (6.36, 247.63)
+     - 2.072%, ``u_plane2/u_bank0.u_ram`` (6.36, 18.74)
+   * - slice, sign-off, at the peak
+     - 2.0%
+     - 2.3999%, ``u_plane0`` (69.414, 228.603)
+     - 2.4373%, ``u_plane2`` (69.414, 37.773)
+
+The sign-off's figure at the slice is not met. Its analysis draws each plane's
+whole current at the centres of the plane's M6 pin shapes, so the figure follows
+how the plane's abstract cuts its straps and not the metal. The flattened
+analysis, which draws each cell's own current through the planes' own grids,
+stands in for it.
+
+Integration rules
+-----------------
+
+The following must not be done:
+
+* Routing any wire of the chip over the L. The abstract obstructs every layer
+  there, M8 and M9 included, which carry the slice's supply mesh.
+* Routing over the pins along the notch edges, or joining a notch pin on any
+  layer other than its own (M4 at the ingress edge, M5 at the egress edge).
+* Supplying the slice other than through its bumps. The drop figures hold only
+  with every bump of the map connected.
+* Driving ``test_mode`` or ``scan_en`` high while cells are carried.
+  ``scan_en`` turns every register of the chains into a shift stage and opens
+  the registers' clock gates, and ``test_mode`` bypasses the reset synchronizer, so that
+  ``rst_n`` then resets the core directly.
+* Stopping ``clk`` while ``rst_n`` is low or in the three cycles after its
+  release, since the core leaves reset through a two-stage synchronizer.
+* Clocking ``clk`` faster than 941 ps or ``tck`` faster than 20 ns.
+* Timing hold at the slice's ports with the SS or TT view, or paths inside the
+  slice with any of its Liberty views.
+* Starting a new MBIST run without the falling start level of step 7, since a
+  held start level starts nothing.

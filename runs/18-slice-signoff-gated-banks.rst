@@ -81,7 +81,7 @@ stock rules lay inside its window.
 Whole sign-off on commit d0164c2
 --------------------------------
 
-Every check but one passed, DRC on all 265 of its windows included. The slice's
+Every check but one passed, DRC on the 265 of 1,323 windows that it draws included. The slice's
 size stays open (signoff/pending)::
 
    PASS  electrical   19 of 19 items passed, 902 s

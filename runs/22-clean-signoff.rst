@@ -130,7 +130,7 @@ clock tree figures of both levels       6.6
 total                                   122.5
 ======================================  =========
 
-The slice's sign-off is bound by DRC of its 265 windows, which ran for 77
+The slice's sign-off is bound by DRC of the 265 windows it draws, which ran for 77
 minutes beside the other checks; the drop analysis took 30. Flat timing
 includes the extraction of both levels' parasitics. The run reproduced the figures of runs 19 and 20 on the same
 layout, which the flow rebuilds exactly at a fixed thread count.

@@ -383,6 +383,28 @@ sign-off). Hold is at the fast corner.
      - 0 (sign-off, 265 windows)
      - 75,222 (top's own)
      - 129,321 (die)
+   * - 23-release
+     - 7314033
+     - plane
+     - release run (--release) from a fresh clone; SIGNOFF PASS
+     - +49.1 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - n/r
+     - 0 (sign-off, 36 windows)
+     - 18,497
+     - 10,660 (die)
+   * - 23-release
+     - 7314033
+     - slice
+     - release run (--release) from a fresh clone; SIGNOFF FAIL on ir (tool row)
+     - +19.3 (sign-off)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 394 at the first route, 60 at the end of the stage
+     - 0 (sign-off, 265 windows)
+     - 75,222 (top's own)
+     - 129,321 (die)
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.
