@@ -382,8 +382,9 @@ Size
 The planned sizes rest on cell counts that the first synthesis replaced. A
 plane has 24,000 cells and eight 128x64 banks. The top has 75,000 cells of its
 own and 32 egress banks. The first cut planned 19,000 cells for the top. The
-first synthesis at RESEQ_WINDOW 4, the smallest window allowed, counted about
-75,000, and the plan was corrected to that figure. The limit is twice the plan,
+first synthesis at RESEQ_WINDOW 4, the smallest window allowed, counted 65,793
+(section First synthesis), the final RTL 75,309, and the plan was corrected to
+75,000. The limit is twice the plan,
 which gives 48,000 cells for the plane and 150,000 for the top. The breakdown
 below counts the synthesized slice of the final RTL, with the plane as a black
 box. Synthesis flattens the top, so only registers keep their unit's name, and
@@ -912,9 +913,10 @@ output, with windows of 2 and 3. ``model/select_pipeline.m`` models the
 selection pipeline cycle by cycle, with its counters and the registered credit
 returns. The following decisions are part of the protocol:
 
-* Selection, sequence number and both credits are committed in one cycle, at
-  the earliest the cycle after the eighth beat is accepted, never at beat 0. A
-  runt or an extra beat takes nothing.
+* Selection, sequence number and both credits are committed in one cycle, after
+  the eighth beat is accepted and never at beat 0. The registered head of the
+  buffer puts that cycle two cycles after the eighth beat at the earliest
+  (section Ingress port). A runt or an extra beat takes nothing.
 * Discards (head-of-line limit, disabled egress port) happen only before commit.
   A discarded cell takes no sequence number and no credit, so its flow has no
   gap and the egress does not wait for a number that will not come. The
