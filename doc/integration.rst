@@ -48,7 +48,8 @@ One SDC holds the three modes. The mode is taken from the ``SIGNOFF_MODE``
 environment variable (``func``, ``shift`` or ``mbist``), and a plain read gives
 ``func``. The SDC sources the installed sign-off's ``/opt/signoff/sdc.tcl``,
 whose procedures count the port delays from the mean clock arrival at the
-registers. Setup is timed with the SS view and hold with the FF view. The
+registers. Setup is timed with the SS view and hold with the SS and FF views,
+as in sign-off. The
 Liberty views give only the timing seen at the ports, which is the setup and
 hold of each input and the clock-to-output of each output. Paths between
 registers inside a level are timed by its sign-off and by the flat analysis of
@@ -59,7 +60,7 @@ PCS-edge pin order
 
 Lane 0 is nearest the inner corner of the notch on both edges, and the lanes
 follow in order away from the corner. ``rst_n`` is the first pin of the ingress
-edge and ``clk`` the first of the egress edge, each 1 um from the corner. Within
+edge and ``clk`` the first of the egress edge, each about 1 um from the corner. Within
 the group of lane i the pins lie in the order valid, sop, ready, data[0] to
 data[63], going away from the corner.
 
@@ -84,7 +85,8 @@ data[63], going away from the corner.
 
 A lane group has 67 pins and each edge 537 with the clock or reset pin. Within a
 group, k is 0 for valid, 1 for sop, 2 for ready and 3 + n for data[n]. Pin k of
-lane group i is then pin 1 + 67i + k counted from the inner corner. Each group
+lane group i is then pin 1 + 67i + k counted from the inner corner, where pin 0
+is ``rst_n`` or ``clk``. Each group
 is spread over an eighth of its edge on every second track or wider, and each
 pin is 0.2 um long and stands 80 nm inside the notch edge. The exact positions
 are those of the slice LEF. ``make pin-order-slice`` checks the hand-off
@@ -281,7 +283,8 @@ IR drop
 The limit is 3% of the supply at 1.25 times the peak power, shared as 2.5% for
 the slice's grid from the bumps to the planes' pins and 0.5% for the plane's
 grid (2.0% and 0.4% at the peak itself). The figures below are from the clean
-sign-off run of commit 7314033 (runs/22-clean-signoff.rst).
+sign-off run of commit 7314033 (runs/22-clean-signoff.rst), and the release runs
+repeated them (runs/23-release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +296,8 @@ sign-off run of commit 7314033 (runs/22-clean-signoff.rst).
      - VSS, worst instance (x, y in um)
    * - plane, sign-off, at the peak
      - 0.4%
-     - 0.234%, ``rebuffer2081``
-     - 0.270%, ``rebuffer2082``
+     - 0.234%, ``rebuffer2081`` (59.08, 56.97)
+     - 0.270%, ``rebuffer2082`` (59.18, 56.70)
    * - plane, 1.25 times the peak
      - 0.5%
      - 0.410%, ``clkbuf_0_clk`` (68.42, 41.85)
@@ -337,7 +340,7 @@ The following must not be done:
 * Stopping ``clk`` while ``rst_n`` is low or in the three cycles after its
   release, since the core leaves reset through a two-stage synchronizer.
 * Clocking ``clk`` faster than 941 ps or ``tck`` faster than 20 ns.
-* Timing hold at the slice's ports with the SS or TT view, or paths inside the
-  slice with any of its Liberty views.
+* Timing paths inside the slice with its Liberty views, which hold only the
+  timing at its ports.
 * Starting a new MBIST run without the falling start level of step 7, since a
   held start level starts nothing.
