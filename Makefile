@@ -204,6 +204,32 @@ flat-timing-slice: spef-plane spef-slice
 	$(call flat_timing,slice,xbar_slice,$(SLICE_FINAL)/xbar_slice.v $(PLANE_NETLIST),$(SLICE_SPEF),\
 	  $(foreach plane,$(PLANES),$(plane) $(PLANE_SPEF)),$(call flat_libs,SS),$(call flat_libs,FF))
 
+# flip-flops behind a clock gate, with every gate inside clock_gate and its test enable on scan_en
+SLICE_NETLIST ?= $(SLICE_FINAL)/xbar_slice.v
+PLANE_TYPICAL_LIBS = $(call plane_corner_libs,TT)
+SLICE_TYPICAL_LIBS = $(call slice_corner_libs,TT) $(PLANE_VIEWS)/xbar_plane_tt.lib
+
+.PHONY: clock-gates-plane clock-gates-slice power-units-plane power-units-slice
+clock-gates-plane: final-plane
+	python3 scripts/clock_gates.py $(addprefix --liberty ,$(PLANE_TYPICAL_LIBS)) $(PLANE_NETLIST)
+
+clock-gates-slice: final-slice views-plane
+	python3 scripts/clock_gates.py $(addprefix --liberty ,$(SLICE_TYPICAL_LIBS)) $(SLICE_NETLIST)
+
+# logic power by unit and cell class at the workload's peak, from a sign-off run's instance power,
+# and the saving that gating the enabled flip-flops should give; a gated flip-flop and a gate count
+# at the power of the slice's gated ingress rows
+UNITS_INSTANCES ?=
+power-units-plane: final-plane
+	python3 scripts/power_by_unit.py $(addprefix --liberty ,$(PLANE_TYPICAL_LIBS)) --limits signoff/plane.limits.toml \
+	  --reference $(SLICE_POWER_RUN) $(if $(UNITS_INSTANCES),--instances $(UNITS_INSTANCES)) \
+	  $(PLANE_NETLIST) $(PLANE_POWER_RUN)
+
+power-units-slice: final-slice views-plane
+	python3 scripts/power_by_unit.py $(addprefix --liberty ,$(SLICE_TYPICAL_LIBS)) --limits signoff/slice.limits.toml \
+	  --block xbar_plane=$(PLANE_POWER_RUN) $(if $(UNITS_INSTANCES),--instances $(UNITS_INSTANCES)) \
+	  $(SLICE_NETLIST) $(SLICE_POWER_RUN)
+
 # each figure script on an input that it must refuse
 # $(1) name, $(2) command
 define expect_failure
@@ -237,6 +263,10 @@ test-figures: final-plane plane-views
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/lef_pin_order_swapped.py $(BUILD)/tests/lef_pin_order_swapped.lef
 	$(call expect_failure,pin-order,$(PIN_ORDER) $(BUILD)/tests/lef_pin_order_swapped.lef)
+	$(call expect_failure,clock-gates,python3 scripts/clock_gates.py $(addprefix --liberty ,$(PLANE_TYPICAL_LIBS)) \
+	  tests/cases/clock_gates_bad.v)
+	$(call expect_failure,power-units,$(MAKE) --no-print-directory power-units-plane \
+	  UNITS_INSTANCES=tests/cases/ir_power_other_names.tsv)
 
 # the slice's power sources for sign-off, from the bump list (make bumps writes that)
 .PHONY: bump-sources
