@@ -391,18 +391,18 @@ def attribute(design, clock):
 
     rest = [number for number in range(count) if classes[number] is None and open_logic(number)]
     ahead = design.reach(rest, forward)
-    behind = design.reach([number for number in rest if not ahead[number] & (unit_mask | scan_bit)], backward)
+    behind = design.reach([number for number in rest if not ahead[number] & unit_mask], backward)
     for number in rest:
         classes[number] = "other"
         bits = ahead[number] & unit_mask
         if number in steered:
             shares[number] = {steered[number]: 1.0}
             continue
-        if not bits and ahead[number] & scan_bit:
+        if not bits and ahead[number] & (scan_bit | edge_bit) == scan_bit:
             bits = 1 << design.scan_unit
         if not bits:
             bits = behind[number] & unit_mask
-        if not bits and behind[number] & scan_bit:
+        if not bits and (ahead[number] | behind[number]) & scan_bit:
             bits = 1 << design.scan_unit
         if not bits:
             if design.loose is None:
