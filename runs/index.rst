@@ -405,6 +405,17 @@ sign-off). Hold is at the fast corner.
      - 0 (sign-off, 265 windows)
      - 75,222 (top's own)
      - 129,321 (die)
+   * - 24-power-by-unit
+     - 7314033
+     - both
+     - power by unit and cell class, and gating share, of the release runs (run 23)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.
