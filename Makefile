@@ -221,12 +221,12 @@ clock-gates-slice: final-slice views-plane
 # at the power of the slice's gated ingress rows
 UNITS_INSTANCES ?=
 power-units-plane: final-plane
-	python3 scripts/power_by_unit.py $(addprefix --liberty ,$(PLANE_TYPICAL_LIBS)) --limits signoff/plane.limits.toml \
+	python3 -B scripts/power_by_unit.py $(addprefix --liberty ,$(PLANE_TYPICAL_LIBS)) --limits signoff/plane.limits.toml \
 	  --reference $(SLICE_POWER_RUN) $(if $(UNITS_INSTANCES),--instances $(UNITS_INSTANCES)) \
 	  $(PLANE_NETLIST) $(PLANE_POWER_RUN)
 
 power-units-slice: final-slice views-plane
-	python3 scripts/power_by_unit.py $(addprefix --liberty ,$(SLICE_TYPICAL_LIBS)) --limits signoff/slice.limits.toml \
+	python3 -B scripts/power_by_unit.py $(addprefix --liberty ,$(SLICE_TYPICAL_LIBS)) --limits signoff/slice.limits.toml \
 	  --block xbar_plane=$(PLANE_POWER_RUN) $(if $(UNITS_INSTANCES),--instances $(UNITS_INSTANCES)) \
 	  $(SLICE_NETLIST) $(SLICE_POWER_RUN)
 
