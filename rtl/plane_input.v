@@ -12,7 +12,8 @@ module plane_input #(
     output [7:0] alloc_valid,
     output alloc_slot,
     output [2:0] alloc_start,
-    output [4:0] alloc_tag
+    output [4:0] alloc_tag,
+    input scan_en
 );
 
     localparam [2:0] INDEX = INPUT;
@@ -25,6 +26,8 @@ module plane_input #(
     reg [2:0] cell_output;
     reg cell_slot;
 
+    wire beat_clk;
+    wire cell_clk;
     wire cell_begin;
     wire [2:0] header_output;
     wire header_slot;
@@ -42,11 +45,16 @@ module plane_input #(
         end
     end
 
-    always @(posedge clk) begin
-        if (xin_valid) begin
-            beat_data <= xin_data;
-            beat_tag <= xin_tag;
-        end
+    clock_gate u_cg_beat (
+        .clk(clk),
+        .enable(xin_valid),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_data <= xin_data;
+        beat_tag <= xin_tag;
     end
 
     // slot choice at beat 0
@@ -55,12 +63,19 @@ module plane_input #(
     assign header_slot = next_slot[header_output];
 
     // cells of one crosspoint leave in order, so the slots are used alternately
-    always @(posedge clk) begin
+    clock_gate u_cg_cell (
+        .clk(clk),
+        .enable(~rst_n | cell_begin),
+        .test_enable(scan_en),
+        .gated_clk(cell_clk)
+    );
+
+    always @(posedge cell_clk) begin
         if (!rst_n) begin
             next_slot <= 8'd0;
             cell_output <= 3'd0;
             cell_slot <= 1'b0;
-        end else if (cell_begin) begin
+        end else begin
             next_slot[header_output] <= ~header_slot;
             cell_output <= header_output;
             cell_slot <= header_slot;

@@ -15,15 +15,19 @@ module plane_output #(
     output reg [63:0] xout_data,
     output reg [7:0] xout_tag,
     output reg xcredit_valid,
-    output reg [2:0] xcredit_src
+    output reg [2:0] xcredit_src,
+    input scan_en
 );
 
     localparam [2:0] INDEX = OUTPUT;
 
     // descriptors, entry {input, slot}
     reg [15:0] cell_valid;
+    // each entry loads on a gated clock of its own
+    // verilator lint_off MULTIDRIVEN
     reg [47:0] cell_start;
     reg [79:0] cell_tag;
+    // verilator lint_on MULTIDRIVEN
     reg [7:0] head_slot;
 
     // chosen cell waiting for its start bank
@@ -51,8 +55,16 @@ module plane_output #(
     reg [2:0] grant_index;
     reg [7:0] head_ready;
 
+    wire pick_clk;
+    wire read_beat_clk;
+    wire start_clk;
+    wire read_tag_clk;
+    wire data_clk;
+    wire tag_clk;
+
     wire read_last;
     wire can_pick;
+    wire grant;
     wire any_full;
     wire [7:0] full_upper;
     wire [7:0] busy_upper;
@@ -62,9 +74,10 @@ module plane_output #(
     wire start;
 
     integer entry;
-    integer field;
     integer queue;
     integer head;
+
+    genvar field;
 
     function [2:0] lowest;
         input [7:0] bits;
@@ -101,23 +114,28 @@ module plane_output #(
     always @(posedge clk) begin
         if (!rst_n) begin
             cell_valid <= 16'd0;
-            head_slot <= 8'd0;
         end else begin
             cell_valid <= (cell_valid & ~start_clear) | alloc_write;
-            if (start) begin
-                head_slot[pick_input] <= ~pick_slot;
-            end
         end
     end
 
-    always @(posedge clk) begin
-        for (field = 0; field < 16; field = field + 1) begin
-            if (alloc_write[field]) begin
+    generate
+        for (field = 0; field < 16; field = field + 1) begin : g_entry
+            wire entry_clk;
+
+            clock_gate u_cg_entry (
+                .clk(clk),
+                .enable(alloc_write[field]),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
                 cell_start[3*field +: 3] <= alloc_start[3*(field/2) +: 3];
                 cell_tag[5*field +: 5] <= alloc_tag[5*(field/2) +: 5];
             end
         end
-    end
+    endgenerate
 
     // longest queue first, then round robin after the input served last
     always @(*) begin
@@ -141,18 +159,32 @@ module plane_output #(
 
     assign read_last = read_active & (read_beat == 3'd7);
     assign can_pick = ~pick_valid & (~read_active | read_last);
+    assign grant = can_pick & (|queue_busy);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             pick_valid <= 1'b0;
-            pick_input <= 3'd0;
-            serve_mask <= 8'hff;
-        end else if (can_pick & (|queue_busy)) begin
+        end else if (grant) begin
             pick_valid <= 1'b1;
-            pick_input <= grant_index;
-            serve_mask <= above(grant_index);
         end else if (start) begin
             pick_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_cg_pick (
+        .clk(clk),
+        .enable(~rst_n | grant),
+        .test_enable(scan_en),
+        .gated_clk(pick_clk)
+    );
+
+    always @(posedge pick_clk) begin
+        if (!rst_n) begin
+            pick_input <= 3'd0;
+            serve_mask <= 8'hff;
+        end else begin
+            pick_input <= grant_index;
+            serve_mask <= above(grant_index);
         end
     end
 
@@ -171,27 +203,55 @@ module plane_output #(
     assign pick_cell = {pick_input, pick_slot};
     assign start = pick_valid & head_ready[pick_input];
 
-    always @(posedge clk) begin
+    clock_gate u_cg_read_beat (
+        .clk(clk),
+        .enable(~rst_n | start | read_active),
+        .test_enable(scan_en),
+        .gated_clk(read_beat_clk)
+    );
+
+    always @(posedge read_beat_clk) begin
         if (!rst_n) begin
             read_active <= 1'b0;
             read_beat <= 3'd0;
-            read_input <= 3'd0;
-            read_slot <= 1'b0;
         end else if (start) begin
             read_active <= 1'b1;
             read_beat <= 3'd0;
-            read_input <= pick_input;
-            read_slot <= pick_slot;
-        end else if (read_active) begin
+        end else begin
             read_active <= ~read_last;
             read_beat <= read_beat + 3'd1;
         end
     end
 
-    always @(posedge clk) begin
-        if (start) begin
-            read_tag <= cell_tag[5*pick_cell +: 5];
+    // head slot and read source, loaded as a cell starts
+    clock_gate u_cg_start (
+        .clk(clk),
+        .enable(~rst_n | start),
+        .test_enable(scan_en),
+        .gated_clk(start_clk)
+    );
+
+    always @(posedge start_clk) begin
+        if (!rst_n) begin
+            head_slot <= 8'd0;
+            read_input <= 3'd0;
+            read_slot <= 1'b0;
+        end else begin
+            head_slot[pick_input] <= ~pick_slot;
+            read_input <= pick_input;
+            read_slot <= pick_slot;
         end
+    end
+
+    clock_gate u_cg_read_tag (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(read_tag_clk)
+    );
+
+    always @(posedge read_tag_clk) begin
+        read_tag <= cell_tag[5*pick_cell +: 5];
     end
 
     assign read_lane = {read_active, read_input, INDEX, read_slot};
@@ -220,15 +280,29 @@ module plane_output #(
         end
     end
 
+    // output data
+    clock_gate u_cg_data (
+        .clk(clk),
+        .enable(pipe_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        xout_data <= read_data;
+    end
+
     // The next cell's reads start nine cycles after this cell's beat 0 request at
     // the earliest, so read_input and read_tag still hold this cell at beat 0.
-    always @(posedge clk) begin
-        if (pipe_valid[2]) begin
-            xout_data <= read_data;
-        end
-        if (pipe_sop[2]) begin
-            xout_tag <= {read_input, read_tag};
-        end
+    clock_gate u_cg_tag (
+        .clk(clk),
+        .enable(pipe_sop[2]),
+        .test_enable(scan_en),
+        .gated_clk(tag_clk)
+    );
+
+    always @(posedge tag_clk) begin
+        xout_tag <= {read_input, read_tag};
     end
 
 endmodule

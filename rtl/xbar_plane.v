@@ -14,8 +14,8 @@ module xbar_plane (
     input mbist_run,
     output mbist_done,
     output [7:0] mbist_fail,
-    // verilator lint_off UNUSEDSIGNAL
     input scan_en,
+    // verilator lint_off UNUSEDSIGNAL
     input test_mode,
     input [7:0] scan_in,
     // verilator lint_on UNUSEDSIGNAL
@@ -76,7 +76,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[7:0]),
         .alloc_slot(alloc_slot[0]),
         .alloc_start(alloc_start[2:0]),
-        .alloc_tag(alloc_tag[4:0])
+        .alloc_tag(alloc_tag[4:0]),
+        .scan_en(scan_en)
     );
 
     plane_input #(
@@ -93,7 +94,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[15:8]),
         .alloc_slot(alloc_slot[1]),
         .alloc_start(alloc_start[5:3]),
-        .alloc_tag(alloc_tag[9:5])
+        .alloc_tag(alloc_tag[9:5]),
+        .scan_en(scan_en)
     );
 
     plane_input #(
@@ -110,7 +112,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[23:16]),
         .alloc_slot(alloc_slot[2]),
         .alloc_start(alloc_start[8:6]),
-        .alloc_tag(alloc_tag[14:10])
+        .alloc_tag(alloc_tag[14:10]),
+        .scan_en(scan_en)
     );
 
     plane_input #(
@@ -127,7 +130,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[31:24]),
         .alloc_slot(alloc_slot[3]),
         .alloc_start(alloc_start[11:9]),
-        .alloc_tag(alloc_tag[19:15])
+        .alloc_tag(alloc_tag[19:15]),
+        .scan_en(scan_en)
     );
 
     plane_input #(
@@ -144,7 +148,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[39:32]),
         .alloc_slot(alloc_slot[4]),
         .alloc_start(alloc_start[14:12]),
-        .alloc_tag(alloc_tag[24:20])
+        .alloc_tag(alloc_tag[24:20]),
+        .scan_en(scan_en)
     );
 
     plane_input #(
@@ -161,7 +166,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[47:40]),
         .alloc_slot(alloc_slot[5]),
         .alloc_start(alloc_start[17:15]),
-        .alloc_tag(alloc_tag[29:25])
+        .alloc_tag(alloc_tag[29:25]),
+        .scan_en(scan_en)
     );
 
     plane_input #(
@@ -178,7 +184,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[55:48]),
         .alloc_slot(alloc_slot[6]),
         .alloc_start(alloc_start[20:18]),
-        .alloc_tag(alloc_tag[34:30])
+        .alloc_tag(alloc_tag[34:30]),
+        .scan_en(scan_en)
     );
 
     plane_input #(
@@ -195,7 +202,8 @@ module xbar_plane (
         .alloc_valid(alloc_by_input[63:56]),
         .alloc_slot(alloc_slot[7]),
         .alloc_start(alloc_start[23:21]),
-        .alloc_tag(alloc_tag[39:35])
+        .alloc_tag(alloc_tag[39:35]),
+        .scan_en(scan_en)
     );
 
     generate
@@ -246,7 +254,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     xpoint_bank u_bank1 (
@@ -263,7 +272,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     xpoint_bank u_bank2 (
@@ -280,7 +290,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     xpoint_bank u_bank3 (
@@ -297,7 +308,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     xpoint_bank u_bank4 (
@@ -314,7 +326,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     xpoint_bank u_bank5 (
@@ -331,7 +344,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     xpoint_bank u_bank6 (
@@ -348,7 +362,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     xpoint_bank u_bank7 (
@@ -365,7 +380,8 @@ module xbar_plane (
         .bist_write_address(bist_waddr),
         .bist_write_data(bist_wdata),
         .bist_read_enable(bist_ren),
-        .bist_read_address(bist_raddr)
+        .bist_read_address(bist_raddr),
+        .scan_en(scan_en)
     );
 
     // mbist_run feeds the engine's whole next state, which is more than the input
@@ -413,7 +429,8 @@ module xbar_plane (
         .xout_data(xout_data[63:0]),
         .xout_tag(xout_tag[7:0]),
         .xcredit_valid(xcredit_valid[0]),
-        .xcredit_src(xcredit_src[2:0])
+        .xcredit_src(xcredit_src[2:0]),
+        .scan_en(scan_en)
     );
 
     plane_output #(
@@ -433,7 +450,8 @@ module xbar_plane (
         .xout_data(xout_data[127:64]),
         .xout_tag(xout_tag[15:8]),
         .xcredit_valid(xcredit_valid[1]),
-        .xcredit_src(xcredit_src[5:3])
+        .xcredit_src(xcredit_src[5:3]),
+        .scan_en(scan_en)
     );
 
     plane_output #(
@@ -453,7 +471,8 @@ module xbar_plane (
         .xout_data(xout_data[191:128]),
         .xout_tag(xout_tag[23:16]),
         .xcredit_valid(xcredit_valid[2]),
-        .xcredit_src(xcredit_src[8:6])
+        .xcredit_src(xcredit_src[8:6]),
+        .scan_en(scan_en)
     );
 
     plane_output #(
@@ -473,7 +492,8 @@ module xbar_plane (
         .xout_data(xout_data[255:192]),
         .xout_tag(xout_tag[31:24]),
         .xcredit_valid(xcredit_valid[3]),
-        .xcredit_src(xcredit_src[11:9])
+        .xcredit_src(xcredit_src[11:9]),
+        .scan_en(scan_en)
     );
 
     plane_output #(
@@ -493,7 +513,8 @@ module xbar_plane (
         .xout_data(xout_data[319:256]),
         .xout_tag(xout_tag[39:32]),
         .xcredit_valid(xcredit_valid[4]),
-        .xcredit_src(xcredit_src[14:12])
+        .xcredit_src(xcredit_src[14:12]),
+        .scan_en(scan_en)
     );
 
     plane_output #(
@@ -513,7 +534,8 @@ module xbar_plane (
         .xout_data(xout_data[383:320]),
         .xout_tag(xout_tag[47:40]),
         .xcredit_valid(xcredit_valid[5]),
-        .xcredit_src(xcredit_src[17:15])
+        .xcredit_src(xcredit_src[17:15]),
+        .scan_en(scan_en)
     );
 
     plane_output #(
@@ -533,7 +555,8 @@ module xbar_plane (
         .xout_data(xout_data[447:384]),
         .xout_tag(xout_tag[55:48]),
         .xcredit_valid(xcredit_valid[6]),
-        .xcredit_src(xcredit_src[20:18])
+        .xcredit_src(xcredit_src[20:18]),
+        .scan_en(scan_en)
     );
 
     plane_output #(
@@ -553,7 +576,8 @@ module xbar_plane (
         .xout_data(xout_data[511:448]),
         .xout_tag(xout_tag[63:56]),
         .xcredit_valid(xcredit_valid[7]),
-        .xcredit_src(xcredit_src[23:21])
+        .xcredit_src(xcredit_src[23:21]),
+        .scan_en(scan_en)
     );
 
     // chains are stitched in layout

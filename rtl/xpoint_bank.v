@@ -12,7 +12,8 @@ module xpoint_bank (
     input [6:0] bist_write_address,
     input [63:0] bist_write_data,
     input bist_read_enable,
-    input [6:0] bist_read_address
+    input [6:0] bist_read_address,
+    input scan_en
 );
 
     reg ram_write_enable;
@@ -43,17 +44,30 @@ module xpoint_bank (
         end
     end
 
-    always @(posedge clk) begin
-        if (next_write_enable) begin
-            ram_write_address <= bist_active ? bist_write_address : write_address;
-            ram_write_data <= bist_active ? bist_write_data : write_data;
-        end
+    wire write_pins_clk;
+    wire read_pins_clk;
+
+    clock_gate u_cg_write_pins (
+        .clk(clk),
+        .enable(next_write_enable),
+        .test_enable(scan_en),
+        .gated_clk(write_pins_clk)
+    );
+
+    always @(posedge write_pins_clk) begin
+        ram_write_address <= bist_active ? bist_write_address : write_address;
+        ram_write_data <= bist_active ? bist_write_data : write_data;
     end
 
-    always @(posedge clk) begin
-        if (next_read_enable) begin
-            ram_read_address <= bist_active ? bist_read_address : read_address;
-        end
+    clock_gate u_cg_read_pins (
+        .clk(clk),
+        .enable(next_read_enable),
+        .test_enable(scan_en),
+        .gated_clk(read_pins_clk)
+    );
+
+    always @(posedge read_pins_clk) begin
+        ram_read_address <= bist_active ? bist_read_address : read_address;
     end
 
     // Each port of the bank is clocked only in the cycles that use it, since the memory's clock
@@ -89,10 +103,17 @@ module xpoint_bank (
     );
 
     // read data register
-    always @(posedge clk) begin
-        if (read_done) begin
-            read_data <= ram_read_data;
-        end
+    wire read_data_clk;
+
+    clock_gate u_cg_read_data (
+        .clk(clk),
+        .enable(read_done),
+        .test_enable(scan_en),
+        .gated_clk(read_data_clk)
+    );
+
+    always @(posedge read_data_clk) begin
+        read_data <= ram_read_data;
     end
 
 endmodule
