@@ -22,9 +22,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # floorplan
-# The core holds the four facing pairs of banks side by side and is 281 rows high.
-export DIE_AREA = 0 0 136.62 78.03
-export CORE_AREA = 1.08 1.08 135.54 76.95
+# The core holds the four facing pairs of banks side by side. Its height, 265 rows, puts the
+# routed cells and banks of the first gated netlist (5,188 um2) at 54%.
+export DIE_AREA = 0 0 136.62 73.71
+export CORE_AREA = 1.08 1.08 135.54 72.63
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export PIN_LAYER = M5
@@ -73,6 +74,9 @@ export CLOCK_WIRE_LAYER = M5
 # the clock gate in front of each bank clock pin, and the size that it takes after the tree
 export BANK_CLOCK_GATE = ICGx*_ASAP7_75t_*
 export BANK_CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
+# register clock gates, cloned so that none drives more registers than this
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
+export CLOCK_GATE_LOAD = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read fast-corner hold 4 ps below the margin that the flow kept (7.8 ps), and the

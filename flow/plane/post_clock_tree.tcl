@@ -4,7 +4,12 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the clock input of a buffer or clock gate
 proc input_net {inst} {
+  set gate_clock [$inst findITerm CLK]
+  if {$gate_clock ne "NULL"} {
+    return [$gate_clock getNet]
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return [$iterm getNet]
@@ -21,7 +26,7 @@ proc driver_of {net} {
   return ""
 }
 
-# leaf drivers of the tree, the bank clock gates aside
+# leaf drivers of the tree, the clock gates and the buffers below them aside
 set leaf_drivers [dict create]
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -30,9 +35,19 @@ foreach inst [$block getInsts] {
       continue
     }
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && ![string match $::env(BANK_CLOCK_GATE) [[[$driver getInst] getMaster] getName]]} {
-        dict set leaf_drivers $net [$driver getInst]
+      if {![$driver isOutputSignal]} {
+        continue
       }
+      set leaf [$driver getInst]
+      if {[string match $::env(BANK_CLOCK_GATE) [[$leaf getMaster] getName]]} {
+        continue
+      }
+      set feed [input_net $leaf]
+      if {$feed ne "NULL" && [set above [driver_of $feed]] ne ""
+          && [string match $::env(BANK_CLOCK_GATE) [[$above getMaster] getName]]} {
+        continue
+      }
+      dict set leaf_drivers $net $leaf
     }
   }
 }

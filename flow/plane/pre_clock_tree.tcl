@@ -1,6 +1,8 @@
 # clock wires at M5's resistance, not the platform's mean
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+source $::env(FLOW_DIR)/clock_gate_clone.tcl
+
 # banks off the clock net, so that the tree is built for the registers alone
 # Each bank clock pin comes from a clock gate of its own; the gate's clock pin is held off the tree
 # in the bank pin's place, and the gate stays with the bank.
