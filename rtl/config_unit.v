@@ -1,6 +1,7 @@
 module config_unit (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   input  [7:0]   req_valid,
   input  [511:0] req_beat0,
@@ -140,14 +141,20 @@ module config_unit (
   // register index decoded as it is copied: group one-hot (groups 0 to 6) and member one-hot
   reg  [6:0]  pick_group;
   reg  [7:0]  pick_member;
+  wire        pick_clk;
 
-  always @(posedge clk) begin
-    if (|take_q) begin
-      pick_beat0 <= taken_beat0;
-      pick_beat1 <= taken_beat1;
-      pick_group <= (taken_beat1[39:35] <= 5'd6) ? (7'd1 << taken_beat1[37:35]) : 7'd0;
-      pick_member <= 8'd1 << taken_beat1[34:32];
-    end
+  clock_gate u_cg_pick (
+    .clk         (clk),
+    .enable      (|take_q),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always @(posedge pick_clk) begin
+    pick_beat0 <= taken_beat0;
+    pick_beat1 <= taken_beat1;
+    pick_group <= (taken_beat1[39:35] <= 5'd6) ? (7'd1 << taken_beat1[37:35]) : 7'd0;
+    pick_member <= 8'd1 << taken_beat1[34:32];
   end
 
   // request decode
@@ -163,26 +170,54 @@ module config_unit (
   assign mapped = pick_group[0] | (pick_group[1] & !member[2]) | (|pick_group[6:2]);
   assign do_write = pick_valid & is_write;
 
-  // writable registers
+  // writable registers, members 1 to 4 of group 0
   reg  [31:0] scratch;
   reg  [7:0]  port_enable_q;
   reg  [3:0]  plane_enable_q;
   reg  [15:0] hol_limit_q;
+  wire [4:1]  write_clk;
 
-  always @(posedge clk) begin
+  genvar m;
+  generate
+    for (m = 1; m <= 4; m = m + 1) begin : gen_write
+      clock_gate u_cg_write (
+        .clk         (clk),
+        .enable      (!rst_n | (do_write & pick_group[0] & (member == m))),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk[m])
+      );
+    end
+  endgenerate
+
+  always @(posedge write_clk[1]) begin
     if (!rst_n) begin
       scratch <= 32'd0;
+    end else begin
+      scratch <= write_data;
+    end
+  end
+
+  always @(posedge write_clk[2]) begin
+    if (!rst_n) begin
       port_enable_q <= 8'hFF;
+    end else begin
+      port_enable_q <= write_data[7:0];
+    end
+  end
+
+  always @(posedge write_clk[3]) begin
+    if (!rst_n) begin
       plane_enable_q <= 4'hF;
+    end else begin
+      plane_enable_q <= write_data[3:0];
+    end
+  end
+
+  always @(posedge write_clk[4]) begin
+    if (!rst_n) begin
       hol_limit_q <= 16'd1024;
-    end else if (do_write & pick_group[0]) begin
-      case (member)
-        3'd1: scratch <= write_data;
-        3'd2: port_enable_q <= write_data[7:0];
-        3'd3: plane_enable_q <= write_data[3:0];
-        3'd4: hol_limit_q <= write_data[15:0];
-        default: scratch <= scratch;
-      endcase
+    end else begin
+      hol_limit_q <= write_data[15:0];
     end
   end
 
@@ -209,58 +244,64 @@ module config_unit (
       event_counter #(
         .STEP_BITS (4)
       ) u_plane_cells (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .clear (do_write & pick_group[1] & pick_member[p]),
-        .step  (plane_events[p * 4 +: 4]),
-        .count (plane_count[p * 16 +: 16])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (do_write & pick_group[1] & pick_member[p]),
+        .step    (plane_events[p * 4 +: 4]),
+        .count   (plane_count[p * 16 +: 16])
       );
     end
     for (i = 0; i < 8; i = i + 1) begin : gen_port_events
       event_counter #(
         .STEP_BITS (1)
       ) u_discard (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .clear (do_write & pick_group[2] & pick_member[i]),
-        .step  (cnt_discard[i]),
-        .count (discard_count[i * 16 +: 16])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (do_write & pick_group[2] & pick_member[i]),
+        .step    (cnt_discard[i]),
+        .count   (discard_count[i * 16 +: 16])
       );
       event_counter #(
         .STEP_BITS (1)
       ) u_runt (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .clear (do_write & pick_group[3] & pick_member[i]),
-        .step  (cnt_runt[i]),
-        .count (runt_count[i * 16 +: 16])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (do_write & pick_group[3] & pick_member[i]),
+        .step    (cnt_runt[i]),
+        .count   (runt_count[i * 16 +: 16])
       );
       event_counter #(
         .STEP_BITS (1)
       ) u_extra (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .clear (do_write & pick_group[4] & pick_member[i]),
-        .step  (cnt_extra[i]),
-        .count (extra_count[i * 16 +: 16])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (do_write & pick_group[4] & pick_member[i]),
+        .step    (cnt_extra[i]),
+        .count   (extra_count[i * 16 +: 16])
       );
       event_counter #(
         .STEP_BITS (1)
       ) u_cells_in (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .clear (do_write & pick_group[5] & pick_member[i]),
-        .step  (cnt_cell_in[i]),
-        .count (cells_in_count[i * 16 +: 16])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (do_write & pick_group[5] & pick_member[i]),
+        .step    (cnt_cell_in[i]),
+        .count   (cells_in_count[i * 16 +: 16])
       );
       event_counter #(
         .STEP_BITS (1)
       ) u_cells_out (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .clear (do_write & pick_group[6] & pick_member[i]),
-        .step  (cnt_cell_out[i]),
-        .count (cells_out_count[i * 16 +: 16])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (do_write & pick_group[6] & pick_member[i]),
+        .step    (cnt_cell_out[i]),
+        .count   (cells_out_count[i * 16 +: 16])
       );
     end
   endgenerate
@@ -322,11 +363,18 @@ module config_unit (
     end
   end
 
-  always @(posedge clk) begin
-    if (pick_valid) begin
-      resp_beat0_q <= {4'h2, pick_beat0[59:0]};
-      resp_beat1_q <= {pick_beat1[63], pick_beat1[62] | !mapped, pick_beat1[61:32], result};
-    end
+  wire        response_clk;
+
+  clock_gate u_cg_response (
+    .clk         (clk),
+    .enable      (pick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge response_clk) begin
+    resp_beat0_q <= {4'h2, pick_beat0[59:0]};
+    resp_beat1_q <= {pick_beat1[63], pick_beat1[62] | !mapped, pick_beat1[61:32], result};
   end
 
   assign req_take = take_q;

@@ -1,6 +1,7 @@
 module credit_stage (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [7:0]  in_valid,
   input  [23:0] in_src,
   output [7:0]  out_valid,
@@ -25,7 +26,17 @@ module credit_stage (
     end
   end
 
-  always @(posedge clk) begin
+  // sources, taken only with a credit from some output
+  wire        source_clk;
+
+  clock_gate u_cg_source (
+    .clk         (clk),
+    .enable      (|in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always @(posedge source_clk) begin
     src_q <= in_src;
   end
 

@@ -4,6 +4,7 @@ module egress_bank #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   input         xout_valid,
   input         xout_sop,
@@ -72,11 +73,21 @@ module egress_bank #(
     end
   end
 
-  always @(posedge clk) begin
+  // tag fields of beat 0
+  wire        header_clk;
+
+  clock_gate u_cg_header (
+    .clk         (clk),
+    .enable      (!local_rst_n | (xout_valid & xout_sop)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always @(posedge header_clk) begin
     if (!local_rst_n) begin
       cell_src <= 3'd0;
       cell_eslot <= 1'b0;
-    end else if (xout_valid & xout_sop) begin
+    end else begin
       cell_src <= tag_src;
       cell_eslot <= tag_eslot;
     end
@@ -114,28 +125,43 @@ module egress_bank #(
     end
   end
 
-  always @(posedge clk) begin
+  // sequence number and slot of beat 0 for the egress port
+  always @(posedge header_clk) begin
     if (!local_rst_n) begin
-      wr_addr <= {ADDR_BITS{1'b0}};
       wr_seq <= 4'd0;
       wr_eslot <= 1'b0;
     end else begin
-      if (test_q) begin
-        wr_addr <= bist_waddr;
-      end else if (xout_valid) begin
-        wr_addr <= addr_d;
-      end
-      if (xout_valid & xout_sop) begin
-        wr_seq <= tag_seq;
-        wr_eslot <= tag_eslot;
-      end
+      wr_seq <= tag_seq;
+      wr_eslot <= tag_eslot;
     end
   end
 
-  always @(posedge clk) begin
+  // address and data, taken with each test cycle and each beat
+  // The data has no reset. It is also clocked during the reset, so that it
+  // shares the address's gate.
+  wire        input_clk;
+
+  clock_gate u_cg_input (
+    .clk         (clk),
+    .enable      (!local_rst_n | test_q | xout_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always @(posedge input_clk) begin
+    if (!local_rst_n) begin
+      wr_addr <= {ADDR_BITS{1'b0}};
+    end else if (test_q) begin
+      wr_addr <= bist_waddr;
+    end else begin
+      wr_addr <= addr_d;
+    end
+  end
+
+  always @(posedge input_clk) begin
     if (test_q) begin
       wr_data <= bist_wdata;
-    end else if (xout_valid) begin
+    end else begin
       wr_data <= xout_data;
     end
   end

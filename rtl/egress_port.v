@@ -4,6 +4,7 @@ module egress_port #(
 ) (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   output         out_valid,
   output         out_sop,
@@ -154,6 +155,7 @@ module egress_port #(
       wire       arrive;
       wire [3:0] seq_next;
       wire       held;
+      wire       seq_clk;
       assign arrive = arr_hot[PLANE * 8 + SRC] & (arr_eslot[PLANE] == SLOT[0]);
       assign seq_next = arrive ? arr_seq[PLANE * 4 +: 4] : entry_seq[e * 4 +: 4];
       assign held = arrive | present[e];
@@ -175,20 +177,37 @@ module egress_port #(
           present[e] <= 1'b0;
         end
       end
-      always @(posedge clk) begin
+
+      clock_gate u_cg_seq (
+        .clk         (clk),
+        .enable      (!local_rst_n | arrive),
+        .test_enable (scan_en),
+        .gated_clk   (seq_clk)
+      );
+
+      always @(posedge seq_clk) begin
         if (!local_rst_n) begin
           entry_seq[e * 4 +: 4] <= 4'd0;
-        end else if (arrive) begin
+        end else begin
           entry_seq[e * 4 +: 4] <= arr_seq[PLANE * 4 +: 4];
         end
       end
     end
     for (f = 0; f < 8; f = f + 1) begin : gen_expected
-      always @(posedge clk) begin
+      wire expected_clk;
+
+      clock_gate u_cg_expected (
+        .clk         (clk),
+        .enable      (!local_rst_n | (decide & flow_pick[f])),
+        .test_enable (scan_en),
+        .gated_clk   (expected_clk)
+      );
+
+      always @(posedge expected_clk) begin
         if (!local_rst_n) begin
           expected[f * 4 +: 4] <= 4'd0;
-        end else if (decide & flow_pick[f]) begin
-          expected[f * 4 +: 4] <= expected[f * 4 +: 4] + 4'd1;
+        end else begin
+          expected[f * 4 +: 4] <= expected_step[f * 4 +: 4];
         end
       end
     end
@@ -233,12 +252,15 @@ module egress_port #(
   reg  [63:0] r_data;
 
   reg  [1:0]   s_valid;
+  // each entry has a clock of its own
+  // verilator lint_off MULTIDRIVEN
   reg  [1:0]   s_sop;
   reg  [1:0]   s_last;
   reg  [5:0]   s_src;
   reg  [3:0]   s_plane;
   reg  [1:0]   s_eslot;
   reg  [127:0] s_data;
+  // verilator lint_on MULTIDRIVEN
   reg          s_head;
   wire         s_waiting;
   wire         s_full;
@@ -291,19 +313,40 @@ module egress_port #(
     end
   end
 
-  always @(posedge clk) begin
+  wire        next_clk;
+
+  clock_gate u_cg_next (
+    .clk         (clk),
+    .enable      (!local_rst_n | decide),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always @(posedge next_clk) begin
     if (!local_rst_n) begin
       next_src <= 3'd0;
       next_plane <= 2'd0;
       next_eslot <= 1'b0;
-    end else if (decide) begin
+    end else begin
       next_src <= flow_index;
       next_plane <= pick_plane;
       next_eslot <= pick_eslot;
     end
   end
 
-  always @(posedge clk) begin
+  // An idle read side loads a waiting response or data cell, a busy one
+  // steps its beat, and the last beat may load the next cell at once.
+  wire        cur_clk;
+  wire        cur_cell_clk;
+
+  clock_gate u_cg_cur (
+    .clk         (clk),
+    .enable      (!local_rst_n | launch | (!cur_valid & (resp_full | next_valid))),
+    .test_enable (scan_en),
+    .gated_clk   (cur_clk)
+  );
+
+  always @(posedge cur_clk) begin
     if (!local_rst_n) begin
       cur_valid <= 1'b0;
       cur_resp <= 1'b0;
@@ -320,17 +363,24 @@ module egress_port #(
       cur_valid <= 1'b0;
       cur_resp <= 1'b0;
       cur_beat <= 3'd0;
-    end else if (launch) begin
+    end else begin
       cur_beat <= cur_beat + 3'd1;
     end
   end
 
-  always @(posedge clk) begin
+  clock_gate u_cg_cur_cell (
+    .clk         (clk),
+    .enable      (!local_rst_n | load_next),
+    .test_enable (scan_en),
+    .gated_clk   (cur_cell_clk)
+  );
+
+  always @(posedge cur_cell_clk) begin
     if (!local_rst_n) begin
       cur_src <= 3'd0;
       cur_plane <= 2'd0;
       cur_eslot <= 1'b0;
-    end else if (load_next) begin
+    end else begin
       cur_src <= next_src;
       cur_plane <= next_plane;
       cur_eslot <= next_eslot;
@@ -347,11 +397,18 @@ module egress_port #(
     end
   end
 
-  always @(posedge clk) begin
-    if (resp_valid) begin
-      resp_data0 <= resp_beat0;
-      resp_data1 <= resp_beat1;
-    end
+  wire        resp_clk;
+
+  clock_gate u_cg_resp (
+    .clk         (clk),
+    .enable      (resp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (resp_clk)
+  );
+
+  always @(posedge resp_clk) begin
+    resp_data0 <= resp_beat0;
+    resp_data1 <= resp_beat1;
   end
 
   // bank read
@@ -389,7 +446,16 @@ module egress_port #(
     end
   end
 
-  always @(posedge clk) begin
+  wire        launch_clk;
+
+  clock_gate u_cg_launch (
+    .clk         (clk),
+    .enable      (!local_rst_n | launch),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always @(posedge launch_clk) begin
     if (!local_rst_n) begin
       d_resp <= 1'b0;
       d_plane <= 2'd0;
@@ -397,7 +463,7 @@ module egress_port #(
       d_beat <= 3'd0;
       d_src <= 3'd0;
       d_eslot <= 1'b0;
-    end else if (launch) begin
+    end else begin
       d_resp <= cur_resp;
       d_plane <= cur_plane;
       d_from <= cur_resp ? 4'd0 : (4'd1 << cur_plane);
@@ -408,12 +474,21 @@ module egress_port #(
   end
 
   // read register, which gives the route from the banks in the spine a cycle
-  // of its own
+  // of its own. Its data is taken only with a valid beat.
   wire        r_open;
+  wire        read_clk;
+  wire        read_data_clk;
 
   assign r_open = !r_valid | !s_full;
 
-  always @(posedge clk) begin
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (!local_rst_n | r_open),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
     if (!local_rst_n) begin
       r_valid <= 1'b0;
       r_sop <= 1'b0;
@@ -421,7 +496,7 @@ module egress_port #(
       r_src <= 3'd0;
       r_plane <= 2'd0;
       r_eslot <= 1'b0;
-    end else if (r_open) begin
+    end else begin
       r_valid <= d_valid;
       r_sop <= d_sop;
       r_last <= d_last;
@@ -431,18 +506,23 @@ module egress_port #(
     end
   end
 
-  always @(posedge clk) begin
-    if (r_open) begin
-      r_data <= d_data;
-    end
+  clock_gate u_cg_read_data (
+    .clk         (clk),
+    .enable      (r_open & d_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always @(posedge read_data_clk) begin
+    r_data <= d_data;
   end
 
   // output register and two-entry skid
-  // out_ready only gates register enables and the valid and head flags. Each
-  // skid entry copies the read register whenever it is empty and keeps the
-  // copy only when the beat cannot go on, so its own enable is registered. The
-  // entry at s_head holds the older beat, and the read register waits only
-  // while both entries are full.
+  // out_ready only gates register enables and the valid and head flags. An
+  // empty skid entry copies the read register in every cycle in which it may
+  // fill, which is known without out_ready, so its enable comes from registers.
+  // The entry at s_head holds the older beat, and the read register waits only
+  // while both entries are full. An entry is read only while it is valid.
   wire        depart;
   wire        o_load;
 
@@ -492,14 +572,26 @@ module egress_port #(
         end
       end
 
-      always @(posedge clk) begin
+      wire        fill;
+      wire        skid_clk;
+
+      assign fill = !s_valid[n] & r_valid & ((s_head == n) ? o_valid : s_valid[1 - n]);
+
+      clock_gate u_cg_skid (
+        .clk         (clk),
+        .enable      (!local_rst_n | fill),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+      );
+
+      always @(posedge skid_clk) begin
         if (!local_rst_n) begin
           s_sop[n] <= 1'b0;
           s_last[n] <= 1'b0;
           s_src[n * 3 +: 3] <= 3'd0;
           s_plane[n * 2 +: 2] <= 2'd0;
           s_eslot[n] <= 1'b0;
-        end else if (!s_valid[n]) begin
+        end else begin
           s_sop[n] <= r_sop;
           s_last[n] <= r_last;
           s_src[n * 3 +: 3] <= r_src;
@@ -508,14 +600,15 @@ module egress_port #(
         end
       end
 
-      always @(posedge clk) begin
-        if (!s_valid[n]) begin
-          s_data[n * 64 +: 64] <= r_data;
-        end
+      always @(posedge skid_clk) begin
+        s_data[n * 64 +: 64] <= r_data;
       end
     end
   endgenerate
 
+  // The output registers keep out_ready on their feedback mux. Its path from
+  // the pin, with the hold buffers that the port needs, leaves no room for a
+  // clock gate's enable setup.
   always @(posedge clk) begin
     if (!local_rst_n) begin
       o_sop <= 1'b0;
@@ -538,8 +631,9 @@ module egress_port #(
     end
   end
 
-  // egress slot credit once the last beat has left; the credit fields are
-  // copied every cycle, so out_ready reaches only two registers here
+  // egress slot credit once the last beat has left
+  // The credit fields are copied with each last beat in the output register,
+  // so out_ready reaches only the two flags here.
   reg         ret_valid_q;
   reg  [2:0]  ret_src_q;
   reg  [1:0]  ret_plane_q;
@@ -555,7 +649,16 @@ module egress_port #(
     end
   end
 
-  always @(posedge clk) begin
+  wire        return_clk;
+
+  clock_gate u_cg_return (
+    .clk         (clk),
+    .enable      (o_valid & o_last),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always @(posedge return_clk) begin
     ret_src_q <= o_src;
     ret_plane_q <= o_plane;
     ret_eslot_q <= o_eslot;

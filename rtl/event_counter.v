@@ -3,6 +3,7 @@ module event_counter #(
 ) (
   input                 clk,
   input                 rst_n,
+  input                 scan_en,
   input                 clear,
   input  [STEP_BITS-1:0] step,
   output [15:0]         count
@@ -10,20 +11,26 @@ module event_counter #(
 
   reg  [15:0] value;
   wire [15:0] sum;
+  wire        count_clk;
 
   // A single event comes from across the hub, late in the cycle, so it only
-  // selects between the count and its increment.
+  // opens the gate, and a clocked count without reset or clear adds one.
   generate
     if (STEP_BITS == 1) begin : gen_single
-      wire [15:0] increment;
-      assign increment = value + 16'd1;
-      assign sum = step[0] ? increment : value;
+      assign sum = value + 16'd1;
     end else begin : gen_multiple
       assign sum = value + {{(16 - STEP_BITS){1'b0}}, step};
     end
   endgenerate
 
-  always @(posedge clk) begin
+  clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (!rst_n | clear | (|step)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk) begin
     if (!rst_n) begin
       value <= 16'd0;
     end else if (clear) begin

@@ -1,6 +1,7 @@
 module ingress_input (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         ready_next,
 
   input         in_valid,
@@ -30,10 +31,23 @@ module ingress_input (
     end
   end
 
-  // sop and data are taken every cycle and used only with valid_q, so the
-  // pins see no enable logic
+  // sop and data are used only with valid_q. sop is taken every cycle and the
+  // data only with an accepted beat. The data gate's enable is one AND behind
+  // in_valid, which fits the port budget.
+  wire        data_clk;
+
   always @(posedge clk) begin
     sop_q <= in_sop;
+  end
+
+  clock_gate u_cg_data (
+    .clk         (clk),
+    .enable      (in_valid & ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
     data_q <= in_data;
   end
 

@@ -94,6 +94,7 @@ module ingress_port #(
   ingress_input u_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .ready_next (ready_next),
     .in_valid   (in_valid),
     .in_sop     (in_sop),
@@ -150,21 +151,41 @@ module ingress_port #(
   assign head_beat0 = rows[{head_slot, 3'd0} * 64 +: 64];
   assign head_beat1 = rows[{head_slot, 3'd1} * 64 +: 64];
 
-  always @(posedge clk) begin
+  // each slot's fields, taken with its beat 0
+  wire        slot0_clk;
+  wire        slot1_clk;
+
+  clock_gate u_cg_slot0 (
+    .clk         (clk),
+    .enable      (!local_rst_n | (beat_valid & beat_sop & !fill_slot)),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
+
+  clock_gate u_cg_slot1 (
+    .clk         (clk),
+    .enable      (!local_rst_n | (beat_valid & beat_sop & fill_slot)),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
+
+  always @(posedge slot0_clk) begin
     if (!local_rst_n) begin
       slot_dest0 <= 3'd0;
       slot_config0 <= 1'b0;
+    end else begin
+      slot_dest0 <= beat_data[2:0];
+      slot_config0 <= (beat_data[63:60] == 4'h1);
+    end
+  end
+
+  always @(posedge slot1_clk) begin
+    if (!local_rst_n) begin
       slot_dest1 <= 3'd0;
       slot_config1 <= 1'b0;
     end else begin
-      if (beat_valid & beat_sop & !fill_slot) begin
-        slot_dest0 <= beat_data[2:0];
-        slot_config0 <= (beat_data[63:60] == 4'h1);
-      end
-      if (beat_valid & beat_sop & fill_slot) begin
-        slot_dest1 <= beat_data[2:0];
-        slot_config1 <= (beat_data[63:60] == 4'h1);
-      end
+      slot_dest1 <= beat_data[2:0];
+      slot_config1 <= (beat_data[63:60] == 4'h1);
     end
   end
 
@@ -195,6 +216,7 @@ module ingress_port #(
   ) u_select (
     .clk          (clk),
     .rst_n        (local_rst_n),
+    .scan_en      (scan_en),
     .dest_hot     (head_dest_hot),
     .plane_enable (plane_enable),
     .take         (commit),
@@ -299,14 +321,26 @@ module ingress_port #(
   end
 
   // head timer
-  always @(posedge clk) begin
+  // The timer holds only while MBIST keeps a waiting head, when no commit can
+  // happen, so the commit is left out of its enable. Outside MBIST the gate is
+  // always open.
+  wire        timer_clk;
+
+  clock_gate u_cg_timer (
+    .clk         (clk),
+    .enable      (!local_rst_n | !head_valid | !mbist_close | move | port_off),
+    .test_enable (scan_en),
+    .gated_clk   (timer_clk)
+  );
+
+  always @(posedge timer_clk) begin
     if (!local_rst_n) begin
       hol_timer <= 17'd0;
       hol_expired <= 1'b0;
     end else if (advance | !head_valid) begin
       hol_timer <= 17'd0;
       hol_expired <= 1'b0;
-    end else if (waiting & !mbist_close) begin
+    end else begin
       hol_timer <= hol_timer + 17'd1;
       hol_expired <= (hol_timer >= {1'b0, hol_limit});
     end
@@ -318,44 +352,74 @@ module ingress_port #(
 
   always @(posedge clk) begin
     if (!local_rst_n) begin
-      disp_active <= 1'b0;
-      disp_slot <= 1'b0;
-      disp_beat <= 3'd0;
-      disp_plane <= 4'd0;
       bus_valid_q <= 4'd0;
       bus_sop_q <= 1'b0;
     end else if (commit) begin
-      disp_active <= 1'b1;
-      disp_slot <= head_slot;
-      disp_beat <= 3'd1;
-      disp_plane <= plane;
       bus_valid_q <= plane;
       bus_sop_q <= 1'b1;
-    end else if (disp_active) begin
-      disp_beat <= disp_beat + 3'd1;
-      if (disp_beat == 3'd7) begin
-        disp_active <= 1'b0;
-      end
-      bus_valid_q <= disp_plane;
-      bus_sop_q <= 1'b0;
     end else begin
-      bus_valid_q <= 4'd0;
+      bus_valid_q <= disp_active ? disp_plane : 4'd0;
       bus_sop_q <= 1'b0;
     end
   end
 
-  always @(posedge clk) begin
-    if (disp_active | head_valid) begin
-      bus_data_q <= rows[read_row * 64 +: 64];
-    end
-  end
+  // slot, plane and tag of the cell, taken at its commit
+  wire        commit_clk;
 
-  always @(posedge clk) begin
+  clock_gate u_cg_commit (
+    .clk         (clk),
+    .enable      (!local_rst_n | commit),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always @(posedge commit_clk) begin
     if (!local_rst_n) begin
+      disp_slot <= 1'b0;
+      disp_plane <= 4'd0;
       bus_tag_q <= 5'd0;
-    end else if (commit) begin
+    end else begin
+      disp_slot <= head_slot;
+      disp_plane <= plane;
       bus_tag_q <= {seq, eslot};
     end
+  end
+
+  // beat count
+  wire        dispatch_clk;
+
+  clock_gate u_cg_dispatch (
+    .clk         (clk),
+    .enable      (!local_rst_n | commit | disp_active),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clk)
+  );
+
+  always @(posedge dispatch_clk) begin
+    if (!local_rst_n) begin
+      disp_active <= 1'b0;
+      disp_beat <= 3'd0;
+    end else if (commit) begin
+      disp_active <= 1'b1;
+      disp_beat <= 3'd1;
+    end else begin
+      disp_active <= (disp_beat != 3'd7);
+      disp_beat <= disp_beat + 3'd1;
+    end
+  end
+
+  // bus data, read while a head waits or a cell is dispatched
+  wire        bus_data_clk;
+
+  clock_gate u_cg_bus_data (
+    .clk         (clk),
+    .enable      (disp_active | head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bus_data_clk)
+  );
+
+  always @(posedge bus_data_clk) begin
+    bus_data_q <= rows[read_row * 64 +: 64];
   end
 
   // configuration request register
@@ -369,11 +433,18 @@ module ingress_port #(
     end
   end
 
-  always @(posedge clk) begin
-    if (move) begin
-      req_beat0_q <= head_beat0;
-      req_beat1_q <= head_beat1;
-    end
+  wire        request_clk;
+
+  clock_gate u_cg_request (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    req_beat0_q <= head_beat0;
+    req_beat1_q <= head_beat1;
   end
 
   // event pulses

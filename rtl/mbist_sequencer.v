@@ -1,6 +1,7 @@
 module mbist_sequencer (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             start_async,
   input      [7:0]  port_idle,
   input      [7:0]  credits_rest,
@@ -52,10 +53,48 @@ module mbist_sequencer (
   assign drained = (&port_idle) && (&credits_rest) && (drain_count >= DRAIN_SETTLE);
   assign engines_done = (&plane_done) && egress_done;
 
+  // drain counter, cleared at a start and stepped through the drain
+  wire        drain_clk;
+
+  clock_gate u_cg_drain (
+    .clk         (clk),
+    .enable      (!rst_n || (state == IDLE && start_rise)
+                  || (state == DRAIN && start_sync && !drained && drain_count != DRAIN_LAST)),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always @(posedge drain_clk) begin
+    if (!rst_n || state == IDLE) begin
+      drain_count <= 13'd0;
+    end else begin
+      drain_count <= drain_count + 13'd1;
+    end
+  end
+
+  // failing banks, cleared at a start and taken when the engines are done
+  wire        result_clk;
+
+  clock_gate u_cg_result (
+    .clk         (clk),
+    .enable      (!rst_n || (state == IDLE && start_rise) || (state == RUN && start_sync && engines_done)),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    if (!rst_n || state == IDLE) begin
+      st_fail_plane <= 32'b0;
+      st_fail_egress <= 32'b0;
+    end else begin
+      st_fail_plane <= plane_fail;
+      st_fail_egress <= egress_fail;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      drain_count <= 13'd0;
       mbist_close <= 1'b0;
       bist_run <= 1'b0;
       st_running <= 1'b0;
@@ -63,8 +102,6 @@ module mbist_sequencer (
       st_fail <= 1'b0;
       st_timeout <= 1'b0;
       st_aborted <= 1'b0;
-      st_fail_plane <= 32'b0;
-      st_fail_egress <= 32'b0;
     end else begin
       case (state)
 
@@ -72,15 +109,12 @@ module mbist_sequencer (
         IDLE: begin
           if (start_rise) begin
             state <= DRAIN;
-            drain_count <= 13'd0;
             mbist_close <= 1'b1;
             st_running <= 1'b1;
             st_done <= 1'b0;
             st_fail <= 1'b0;
             st_timeout <= 1'b0;
             st_aborted <= 1'b0;
-            st_fail_plane <= 32'b0;
-            st_fail_egress <= 32'b0;
           end
         end
 
@@ -100,8 +134,6 @@ module mbist_sequencer (
             st_running <= 1'b0;
             st_done <= 1'b1;
             st_timeout <= 1'b1;
-          end else begin
-            drain_count <= drain_count + 13'd1;
           end
         end
 
@@ -120,8 +152,6 @@ module mbist_sequencer (
             st_running <= 1'b0;
             st_done <= 1'b1;
             st_fail <= (|plane_fail) || (|egress_fail);
-            st_fail_plane <= plane_fail;
-            st_fail_egress <= egress_fail;
           end
         end
 

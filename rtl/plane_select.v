@@ -3,6 +3,7 @@ module plane_select #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [7:0]  dest_hot,
   input  [3:0]  plane_enable,
   input         take,
@@ -38,8 +39,11 @@ module plane_select #(
   wire [63:0] occupancy;
   // egress slot reservation (j, p, s) at bit (4j+p)*2+s
   wire [63:0] reserved;
+  // each destination has a clock of its own
+  // verilator lint_off MULTIDRIVEN
   reg  [31:0] seq_number;
   reg  [15:0] last_plane;
+  // verilator lint_on MULTIDRIVEN
 
   wire [7:0]  limit_ok;
   wire [3:0]  low;
@@ -195,12 +199,21 @@ module plane_select #(
   generate
     for (j = 0; j < 8; j = j + 1) begin : gen_flow
       wire take_dest;
+      wire flow_clk;
       assign take_dest = take & dest_hot[j];
-      always @(posedge clk) begin
+
+      clock_gate u_cg_flow (
+        .clk         (clk),
+        .enable      (!rst_n | take_dest),
+        .test_enable (scan_en),
+        .gated_clk   (flow_clk)
+      );
+
+      always @(posedge flow_clk) begin
         if (!rst_n) begin
           seq_number[j * 4 +: 4] <= 4'd0;
           last_plane[j * 2 +: 2] <= 2'd3;
-        end else if (take_dest) begin
+        end else begin
           seq_number[j * 4 +: 4] <= seq_number[j * 4 +: 4] + 4'd1;
           last_plane[j * 2 +: 2] <= pick_index;
         end

@@ -1,6 +1,7 @@
 module transport_stage (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [3:0]  in_valid,
   input         in_sop,
   input  [63:0] in_data,
@@ -33,7 +34,17 @@ module transport_stage (
     end
   end
 
-  always @(posedge clk) begin
+  // payload, taken only with a valid beat for some plane
+  wire        payload_clk;
+
+  clock_gate u_cg_payload (
+    .clk         (clk),
+    .enable      (|in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always @(posedge payload_clk) begin
     data_q <= in_data;
     tag_q <= in_tag;
   end

@@ -242,7 +242,10 @@ module xbar_slice #(
   wire [3:0]    plane_mbist_done;
   wire [31:0]   plane_mbist_fail;
   reg  [3:0]    plane_done;
+  // each plane's flags have a clock of their own
+  // verilator lint_off MULTIDRIVEN
   reg  [31:0]   plane_fail;
+  // verilator lint_on MULTIDRIVEN
   wire          egress_done;
   wire [31:0]   egress_fail;
   wire          st_running;
@@ -556,6 +559,7 @@ module xbar_slice #(
   transport_stage u_xport0 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[0 +: 4]),
     .in_sop    (disp_sop[0]),
     .in_data   (disp_data[0 +: 64]),
@@ -569,6 +573,7 @@ module xbar_slice #(
   transport_stage u_xport1 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[4 +: 4]),
     .in_sop    (disp_sop[1]),
     .in_data   (disp_data[64 +: 64]),
@@ -582,6 +587,7 @@ module xbar_slice #(
   transport_stage u_xport2 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[8 +: 4]),
     .in_sop    (disp_sop[2]),
     .in_data   (disp_data[128 +: 64]),
@@ -595,6 +601,7 @@ module xbar_slice #(
   transport_stage u_xport3 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[12 +: 4]),
     .in_sop    (disp_sop[3]),
     .in_data   (disp_data[192 +: 64]),
@@ -608,6 +615,7 @@ module xbar_slice #(
   transport_stage u_xport4 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[16 +: 4]),
     .in_sop    (disp_sop[4]),
     .in_data   (disp_data[256 +: 64]),
@@ -621,6 +629,7 @@ module xbar_slice #(
   transport_stage u_xport5 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[20 +: 4]),
     .in_sop    (disp_sop[5]),
     .in_data   (disp_data[320 +: 64]),
@@ -634,6 +643,7 @@ module xbar_slice #(
   transport_stage u_xport6 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[24 +: 4]),
     .in_sop    (disp_sop[6]),
     .in_data   (disp_data[384 +: 64]),
@@ -647,6 +657,7 @@ module xbar_slice #(
   transport_stage u_xport7 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (disp_valid[28 +: 4]),
     .in_sop    (disp_sop[7]),
     .in_data   (disp_data[448 +: 64]),
@@ -677,6 +688,7 @@ module xbar_slice #(
   credit_stage u_xcredit0 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (plane_credit_valid[0 +: 8]),
     .in_src    (plane_credit_src[0 +: 24]),
     .out_valid (xcredit_valid[0 +: 8]),
@@ -686,6 +698,7 @@ module xbar_slice #(
   credit_stage u_xcredit1 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (plane_credit_valid[8 +: 8]),
     .in_src    (plane_credit_src[24 +: 24]),
     .out_valid (xcredit_valid[8 +: 8]),
@@ -695,6 +708,7 @@ module xbar_slice #(
   credit_stage u_xcredit2 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (plane_credit_valid[16 +: 8]),
     .in_src    (plane_credit_src[48 +: 24]),
     .out_valid (xcredit_valid[16 +: 8]),
@@ -704,6 +718,7 @@ module xbar_slice #(
   credit_stage u_xcredit3 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (plane_credit_valid[24 +: 8]),
     .in_src    (plane_credit_src[72 +: 24]),
     .out_valid (xcredit_valid[24 +: 8]),
@@ -714,7 +729,9 @@ module xbar_slice #(
   // The first stage can then be placed by the planes and the second by the
   // sequencer in the hub. Done and fail take the same two cycles.
   reg  [3:0]  plane_done_relay;
+  // verilator lint_off MULTIDRIVEN
   reg  [31:0] plane_fail_relay;
+  // verilator lint_on MULTIDRIVEN
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -726,10 +743,36 @@ module xbar_slice #(
     end
   end
 
-  always @(posedge clk) begin
-    plane_fail_relay <= plane_mbist_fail;
-    plane_fail <= plane_fail_relay;
-  end
+  // A plane's fail flags are read only with its done, so each stage takes them
+  // only while the done beside it is high.
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : gen_fail
+      wire relay_clk;
+      wire fail_clk;
+
+      clock_gate u_cg_relay (
+        .clk         (clk),
+        .enable      (plane_mbist_done[i]),
+        .test_enable (scan_en),
+        .gated_clk   (relay_clk)
+      );
+
+      clock_gate u_cg_fail (
+        .clk         (clk),
+        .enable      (plane_done_relay[i]),
+        .test_enable (scan_en),
+        .gated_clk   (fail_clk)
+      );
+
+      always @(posedge relay_clk) begin
+        plane_fail_relay[i * 8 +: 8] <= plane_mbist_fail[i * 8 +: 8];
+      end
+
+      always @(posedge fail_clk) begin
+        plane_fail[i * 8 +: 8] <= plane_fail_relay[i * 8 +: 8];
+      end
+    end
+  endgenerate
 
   // planes
   wire [7:0] plane0_xin_valid;
@@ -853,6 +896,7 @@ module xbar_slice #(
   ) u_ebank_p0_o0 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[0]),
     .xout_sop    (xout_sop[0]),
     .xout_data   (xout_data[0 +: 64]),
@@ -879,6 +923,7 @@ module xbar_slice #(
   ) u_ebank_p0_o1 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[1]),
     .xout_sop    (xout_sop[1]),
     .xout_data   (xout_data[64 +: 64]),
@@ -905,6 +950,7 @@ module xbar_slice #(
   ) u_ebank_p0_o2 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[2]),
     .xout_sop    (xout_sop[2]),
     .xout_data   (xout_data[128 +: 64]),
@@ -931,6 +977,7 @@ module xbar_slice #(
   ) u_ebank_p0_o3 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[3]),
     .xout_sop    (xout_sop[3]),
     .xout_data   (xout_data[192 +: 64]),
@@ -957,6 +1004,7 @@ module xbar_slice #(
   ) u_ebank_p0_o4 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[4]),
     .xout_sop    (xout_sop[4]),
     .xout_data   (xout_data[256 +: 64]),
@@ -983,6 +1031,7 @@ module xbar_slice #(
   ) u_ebank_p0_o5 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[5]),
     .xout_sop    (xout_sop[5]),
     .xout_data   (xout_data[320 +: 64]),
@@ -1009,6 +1058,7 @@ module xbar_slice #(
   ) u_ebank_p0_o6 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[6]),
     .xout_sop    (xout_sop[6]),
     .xout_data   (xout_data[384 +: 64]),
@@ -1035,6 +1085,7 @@ module xbar_slice #(
   ) u_ebank_p0_o7 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[7]),
     .xout_sop    (xout_sop[7]),
     .xout_data   (xout_data[448 +: 64]),
@@ -1061,6 +1112,7 @@ module xbar_slice #(
   ) u_ebank_p1_o0 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[8]),
     .xout_sop    (xout_sop[8]),
     .xout_data   (xout_data[512 +: 64]),
@@ -1087,6 +1139,7 @@ module xbar_slice #(
   ) u_ebank_p1_o1 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[9]),
     .xout_sop    (xout_sop[9]),
     .xout_data   (xout_data[576 +: 64]),
@@ -1113,6 +1166,7 @@ module xbar_slice #(
   ) u_ebank_p1_o2 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[10]),
     .xout_sop    (xout_sop[10]),
     .xout_data   (xout_data[640 +: 64]),
@@ -1139,6 +1193,7 @@ module xbar_slice #(
   ) u_ebank_p1_o3 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[11]),
     .xout_sop    (xout_sop[11]),
     .xout_data   (xout_data[704 +: 64]),
@@ -1165,6 +1220,7 @@ module xbar_slice #(
   ) u_ebank_p1_o4 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[12]),
     .xout_sop    (xout_sop[12]),
     .xout_data   (xout_data[768 +: 64]),
@@ -1191,6 +1247,7 @@ module xbar_slice #(
   ) u_ebank_p1_o5 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[13]),
     .xout_sop    (xout_sop[13]),
     .xout_data   (xout_data[832 +: 64]),
@@ -1217,6 +1274,7 @@ module xbar_slice #(
   ) u_ebank_p1_o6 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[14]),
     .xout_sop    (xout_sop[14]),
     .xout_data   (xout_data[896 +: 64]),
@@ -1243,6 +1301,7 @@ module xbar_slice #(
   ) u_ebank_p1_o7 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[15]),
     .xout_sop    (xout_sop[15]),
     .xout_data   (xout_data[960 +: 64]),
@@ -1269,6 +1328,7 @@ module xbar_slice #(
   ) u_ebank_p2_o0 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[16]),
     .xout_sop    (xout_sop[16]),
     .xout_data   (xout_data[1024 +: 64]),
@@ -1295,6 +1355,7 @@ module xbar_slice #(
   ) u_ebank_p2_o1 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[17]),
     .xout_sop    (xout_sop[17]),
     .xout_data   (xout_data[1088 +: 64]),
@@ -1321,6 +1382,7 @@ module xbar_slice #(
   ) u_ebank_p2_o2 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[18]),
     .xout_sop    (xout_sop[18]),
     .xout_data   (xout_data[1152 +: 64]),
@@ -1347,6 +1409,7 @@ module xbar_slice #(
   ) u_ebank_p2_o3 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[19]),
     .xout_sop    (xout_sop[19]),
     .xout_data   (xout_data[1216 +: 64]),
@@ -1373,6 +1436,7 @@ module xbar_slice #(
   ) u_ebank_p2_o4 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[20]),
     .xout_sop    (xout_sop[20]),
     .xout_data   (xout_data[1280 +: 64]),
@@ -1399,6 +1463,7 @@ module xbar_slice #(
   ) u_ebank_p2_o5 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[21]),
     .xout_sop    (xout_sop[21]),
     .xout_data   (xout_data[1344 +: 64]),
@@ -1425,6 +1490,7 @@ module xbar_slice #(
   ) u_ebank_p2_o6 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[22]),
     .xout_sop    (xout_sop[22]),
     .xout_data   (xout_data[1408 +: 64]),
@@ -1451,6 +1517,7 @@ module xbar_slice #(
   ) u_ebank_p2_o7 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[23]),
     .xout_sop    (xout_sop[23]),
     .xout_data   (xout_data[1472 +: 64]),
@@ -1477,6 +1544,7 @@ module xbar_slice #(
   ) u_ebank_p3_o0 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[24]),
     .xout_sop    (xout_sop[24]),
     .xout_data   (xout_data[1536 +: 64]),
@@ -1503,6 +1571,7 @@ module xbar_slice #(
   ) u_ebank_p3_o1 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[25]),
     .xout_sop    (xout_sop[25]),
     .xout_data   (xout_data[1600 +: 64]),
@@ -1529,6 +1598,7 @@ module xbar_slice #(
   ) u_ebank_p3_o2 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[26]),
     .xout_sop    (xout_sop[26]),
     .xout_data   (xout_data[1664 +: 64]),
@@ -1555,6 +1625,7 @@ module xbar_slice #(
   ) u_ebank_p3_o3 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[27]),
     .xout_sop    (xout_sop[27]),
     .xout_data   (xout_data[1728 +: 64]),
@@ -1581,6 +1652,7 @@ module xbar_slice #(
   ) u_ebank_p3_o4 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[28]),
     .xout_sop    (xout_sop[28]),
     .xout_data   (xout_data[1792 +: 64]),
@@ -1607,6 +1679,7 @@ module xbar_slice #(
   ) u_ebank_p3_o5 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[29]),
     .xout_sop    (xout_sop[29]),
     .xout_data   (xout_data[1856 +: 64]),
@@ -1633,6 +1706,7 @@ module xbar_slice #(
   ) u_ebank_p3_o6 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[30]),
     .xout_sop    (xout_sop[30]),
     .xout_data   (xout_data[1920 +: 64]),
@@ -1659,6 +1733,7 @@ module xbar_slice #(
   ) u_ebank_p3_o7 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .xout_valid  (xout_valid[31]),
     .xout_sop    (xout_sop[31]),
     .xout_data   (xout_data[1984 +: 64]),
@@ -1686,6 +1761,7 @@ module xbar_slice #(
   ) u_egress0 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[0]),
     .out_sop        (out_sop[0]),
     .out_data       (out_data[0 +: 64]),
@@ -1714,6 +1790,7 @@ module xbar_slice #(
   ) u_egress1 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[1]),
     .out_sop        (out_sop[1]),
     .out_data       (out_data[64 +: 64]),
@@ -1742,6 +1819,7 @@ module xbar_slice #(
   ) u_egress2 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[2]),
     .out_sop        (out_sop[2]),
     .out_data       (out_data[128 +: 64]),
@@ -1770,6 +1848,7 @@ module xbar_slice #(
   ) u_egress3 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[3]),
     .out_sop        (out_sop[3]),
     .out_data       (out_data[192 +: 64]),
@@ -1798,6 +1877,7 @@ module xbar_slice #(
   ) u_egress4 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[4]),
     .out_sop        (out_sop[4]),
     .out_data       (out_data[256 +: 64]),
@@ -1826,6 +1906,7 @@ module xbar_slice #(
   ) u_egress5 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[5]),
     .out_sop        (out_sop[5]),
     .out_data       (out_data[320 +: 64]),
@@ -1854,6 +1935,7 @@ module xbar_slice #(
   ) u_egress6 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[6]),
     .out_sop        (out_sop[6]),
     .out_data       (out_data[384 +: 64]),
@@ -1882,6 +1964,7 @@ module xbar_slice #(
   ) u_egress7 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .out_valid      (out_valid[7]),
     .out_sop        (out_sop[7]),
     .out_data       (out_data[448 +: 64]),
@@ -1908,6 +1991,7 @@ module xbar_slice #(
   config_unit u_config (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_beat0      (req_beat0),
     .req_beat1      (req_beat1),
@@ -1953,6 +2037,7 @@ module xbar_slice #(
   mbist_sequencer u_mbist_seq (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .start_async    (mbist_start),
     .port_idle      (port_idle),
     .credits_rest   (credits_rest),
