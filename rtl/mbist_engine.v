@@ -13,7 +13,8 @@ module mbist_engine #(
     output [63:0] bist_wdata,
     output reg bist_ren,
     output reg [ADDR_BITS-1:0] bist_raddr,
-    input [BANKS*64-1:0] bist_rdata
+    input [BANKS*64-1:0] bist_rdata,
+    input scan_en
 );
 
     localparam [ADDR_BITS-1:0] LAST_ADDRESS = {ADDR_BITS{1'b1}};
@@ -97,10 +98,8 @@ module mbist_engine #(
             running <= 1'b0;
             active <= 1'b0;
             done <= 1'b0;
-            fail <= {BANKS{1'b0}};
             element <= 3'd0;
             phase <= 3'd0;
-            address <= FIRST_ADDRESS;
             bist_wen <= 1'b0;
             bist_ren <= 1'b0;
             write_value <= 1'b0;
@@ -112,36 +111,66 @@ module mbist_engine #(
                 running <= 1'b0;
                 active <= 1'b0;
                 done <= 1'b0;
-                fail <= {BANKS{1'b0}};
             end else if (!run_seen) begin
                 running <= 1'b1;
                 active <= 1'b1;
                 done <= 1'b0;
-                fail <= {BANKS{1'b0}};
                 element <= 3'd0;
                 phase <= 3'd0;
-                address <= FIRST_ADDRESS;
             end else if (running) begin
                 phase <= phase + 3'd1;
                 bist_ren <= has_read & (phase == 3'd0);
                 bist_wen <= has_write & (phase == 3'd1);
                 write_value <= written_value;
-                if (phase == 3'd7) begin
-                    if (has_read) begin
-                        fail <= fail | mismatch_q;
-                    end
-                    if (!element_end) begin
-                        address <= next_address;
-                    end else if (element == 3'd5) begin
+                if (phase == 3'd7 && element_end) begin
+                    if (element == 3'd5) begin
                         running <= 1'b0;
                         active <= 1'b0;
                         done <= 1'b1;
                     end else begin
                         element <= element + 3'd1;
-                        address <= (element >= 3'd2) ? LAST_ADDRESS : FIRST_ADDRESS;
                     end
                 end
             end
+        end
+    end
+
+    // address and fail flags, each on a gated clock
+    wire step_end;
+    wire address_clk;
+    wire fail_clk;
+
+    assign step_end = run & run_seen & running & (phase == 3'd7);
+
+    clock_gate u_cg_address (
+        .clk(clk),
+        .enable(!rst_n | (run & !run_seen) | (step_end & !(element_end & (element == 3'd5)))),
+        .test_enable(scan_en),
+        .gated_clk(address_clk)
+    );
+
+    always @(posedge address_clk) begin
+        if (!rst_n || !run_seen) begin
+            address <= FIRST_ADDRESS;
+        end else if (!element_end) begin
+            address <= next_address;
+        end else begin
+            address <= (element >= 3'd2) ? LAST_ADDRESS : FIRST_ADDRESS;
+        end
+    end
+
+    clock_gate u_cg_fail (
+        .clk(clk),
+        .enable(!rst_n | !run | !run_seen | (step_end & has_read)),
+        .test_enable(scan_en),
+        .gated_clk(fail_clk)
+    );
+
+    always @(posedge fail_clk) begin
+        if (!rst_n || !run || !run_seen) begin
+            fail <= {BANKS{1'b0}};
+        end else begin
+            fail <= fail | mismatch_q;
         end
     end
 

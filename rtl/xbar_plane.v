@@ -408,7 +408,8 @@ module xbar_plane (
         .bist_wdata(bist_wdata),
         .bist_ren(bist_ren),
         .bist_raddr(bist_raddr),
-        .bist_rdata(bank_read_data)
+        .bist_rdata(bank_read_data),
+        .scan_en(scan_en)
     );
 
     // outputs

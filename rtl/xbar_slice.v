@@ -2079,7 +2079,8 @@ module xbar_slice #(
     .bist_wdata (bist_wdata),
     .bist_ren   (bist_ren),
     .bist_raddr (bist_raddr),
-    .bist_rdata (bist_rdata)
+    .bist_rdata (bist_rdata),
+    .scan_en    (scan_en)
   );
 
 endmodule
