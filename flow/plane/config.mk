@@ -74,6 +74,8 @@ export CLOCK_WIRE_LAYER = M5
 # the clock gate in front of each bank clock pin, and the size that it takes after the tree
 export BANK_CLOCK_GATE = ICGx*_ASAP7_75t_*
 export BANK_CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
+# how far ahead of the registers' leaves the bank clock gates are fed, in ps
+export BANK_CLOCK_LEAD_PS = 30
 # register clock gates, cloned so that none drives more registers than this
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
 export CLOCK_GATE_LOAD = 20

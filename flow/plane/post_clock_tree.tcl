@@ -26,6 +26,23 @@ proc driver_of {net} {
   return ""
 }
 
+# whether a clock gate stands anywhere above a cell of the tree
+proc below_gate {inst} {
+  while {1} {
+    set feed [input_net $inst]
+    if {$feed eq "" || $feed eq "NULL"} {
+      return 0
+    }
+    set inst [driver_of $feed]
+    if {$inst eq ""} {
+      return 0
+    }
+    if {[string match $::env(BANK_CLOCK_GATE) [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+}
+
 # leaf drivers of the tree, the clock gates and the buffers below them aside
 set leaf_drivers [dict create]
 foreach inst [$block getInsts] {
@@ -42,9 +59,7 @@ foreach inst [$block getInsts] {
       if {[string match $::env(BANK_CLOCK_GATE) [[$leaf getMaster] getName]]} {
         continue
       }
-      set feed [input_net $leaf]
-      if {$feed ne "NULL" && [set above [driver_of $feed]] ne ""
-          && [string match $::env(BANK_CLOCK_GATE) [[$above getMaster] getName]]} {
+      if {[below_gate $leaf]} {
         continue
       }
       dict set leaf_drivers $net $leaf
@@ -52,12 +67,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock arrival at the driver of a net of the tree, the port's at the root
+proc net_arrival {net} {
+  set pins [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  get_property [lindex $pins 0] arrival_max_rise
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # a leaf of its own for each bank clock pin, above the registers' leaves
 # A bank clock pin (25 fF) loads a leaf as much as its 46 registers do. Hung on a register leaf,
 # a bank was clocked about 110 ps after the registers, and hold repair padded most bank inputs.
-# Each pin gets a copy of the nearest leaf driver, fed from the net that feeds that leaf's own
-# driver (the root's), which clocks the banks 20 to 50 ps ahead of the registers. Paths into and
-# out of the banks have over 500 ps of setup slack.
+# Each pin gets a copy of the nearest leaf driver, fed from the net up that leaf's path whose
+# arrival comes closest to BANK_CLOCK_LEAD_PS ahead of the leaf's own feed, which clocks the banks
+# 20 to 50 ps ahead of the registers. Paths into and out of the banks have over 500 ps of setup
+# slack. A fixed two levels up had served while the tree was four levels deep everywhere; with
+# the clock gates in it, two levels up reached the clock port for two banks, clocked them about
+# 300 ps ahead of their read data registers, and hold repair padded each of those 64 bits.
 # A bank clock pin behind its clock gate: the gate takes the place of the leaf copy, fed from the
 # same net, at a drive like the leaf's, in the same place.
 foreach iterm $::bank_clock_pins {
@@ -82,10 +112,15 @@ foreach iterm $::bank_clock_pins {
     }
   }
 
+  # the net up the leaf's path whose arrival leads the leaf's own feed by BANK_CLOCK_LEAD_PS
   set feed [input_net $leaf]
-  set above [driver_of $feed]
-  if {$above ne ""} {
-    set feed [input_net $above]
+  set wanted [expr {[net_arrival $feed] - $::env(BANK_CLOCK_LEAD_PS)}]
+  set net $feed
+  while {[set above [driver_of $net]] ne ""} {
+    set net [input_net $above]
+    if {abs([net_arrival $net] - $wanted) < abs([net_arrival $feed] - $wanted)} {
+      set feed $net
+    }
   }
   # the buffer or gate goes to the middle of the bank pair's channel
   # At the pin it was legalized onto the end of a row beside the bank, where the rails reach past the

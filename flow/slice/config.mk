@@ -59,7 +59,8 @@ export SCAN_EN_FANOUT = 16
 # macros
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PLANE_CHANNEL = 2.16
-export SPINE_HEIGHT = 108.54
+# The spine takes the height that the planes leave, so that the planes stay on the core's edges.
+export SPINE_HEIGHT = 117.18
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -100,6 +101,9 @@ export BANK_CLOCK_LEAD = 3
 # the clock gate in front of each bank clock pin, and the size that it takes after the tree
 export BANK_CLOCK_GATE = ICGx*_ASAP7_75t_*
 export BANK_CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
+# register clock gates, cloned so that none drives more registers than this
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
+export CLOCK_GATE_LOAD = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 # The plane's sign-off read fast-corner hold 4 ps below the flow's margin, and flat timing reads a

@@ -4,7 +4,12 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the clock input of a buffer or clock gate
 proc input_net {inst} {
+  set gate_clock [$inst findITerm CLK]
+  if {$gate_clock ne "NULL"} {
+    return [$gate_clock getNet]
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return [$iterm getNet]
@@ -19,6 +24,23 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+# whether a clock gate stands anywhere above a cell of the tree
+proc below_gate {inst} {
+  while {1} {
+    set feed [input_net $inst]
+    if {$feed eq "" || $feed eq "NULL"} {
+      return 0
+    }
+    set inst [driver_of $feed]
+    if {$inst eq ""} {
+      return 0
+    }
+    if {[string match $::env(BANK_CLOCK_GATE) [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
 }
 
 proc is_buffer {inst} {
@@ -38,8 +60,8 @@ proc register_clock_pins {} {
 }
 
 # buffers that drive the registers' clock pins
-# Clock gates and the leaves of the planes are left out, so that a bank's leaf is a plain buffer at
-# the registers' depth of the tree.
+# Clock gates, the buffers below them and the leaves of the planes are left out, so that a bank's
+# leaf is a plain buffer at the registers' depth of the tree and its walk up stays on the tree.
 set leaf_drivers [dict create]
 foreach net [get_nets -of_objects [register_clock_pins]] {
   set db_net [$block findNet [get_full_name $net]]
@@ -47,9 +69,13 @@ foreach net [get_nets -of_objects [register_clock_pins]] {
     continue
   }
   set driver [driver_of $db_net]
-  if {$driver ne "" && [is_buffer $driver]} {
-    dict set leaf_drivers $db_net $driver
+  if {$driver eq "" || ![is_buffer $driver]} {
+    continue
   }
+  if {[below_gate $driver]} {
+    continue
+  }
+  dict set leaf_drivers $db_net $driver
 }
 puts "clock: [dict size $leaf_drivers] register leaves"
 

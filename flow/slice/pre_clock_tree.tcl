@@ -1,6 +1,8 @@
 # clock wires at M5's resistance, not the platform's mean
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+source $::env(FLOW_DIR)/clock_gate_clone.tcl
+
 # egress banks off the clock net, so that the tree is built for the registers and the planes
 # The planes' clk pins stay on it, and the tree balances each one, with the plane's own insertion
 # delay from its timing view, against the top's registers. Each clock pin of a bank comes from a
