@@ -760,7 +760,10 @@ drives the core reset directly. The bypass is two gates of its own
 synthesis and layout so that, with ``test_mode`` held low, no path leads from
 ``rst_n`` to a register past the synchronizer. Drawn as one gate, the bypass
 carried a redundant term on ``rst_n`` that case analysis cannot cut, and the
-reset crossing check failed for 637 registers.
+reset crossing check failed for 637 registers. The layout's port buffering
+cannot put a buffer in front of a held gate, so the slice's floorplan gives
+``rst_n`` a held buffer of its own beside its pin, which drives the bypass gate
+and the synchronizer.
 
 The synchronized reset goes directly to the configuration unit, the MBIST
 sequencer, the relay registers at the top and the ``in<i>_ready`` registers.

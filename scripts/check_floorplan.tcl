@@ -573,6 +573,40 @@ proc check_slice {} {
   result "pin sides" [expr {[llength $bad] == 0}] \
     [expr {[llength $bad] ? "[llength $bad] faults: [join [lrange $bad 0 3] {; }]" : "ingress and egress on the notch in lane order, test pins south, clock and reset at the inner corner"}]
 
+  # rst_n meets one held buffer of its own beside its pin, which drives the reset loads
+  proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set port [$::block findBTerm rst_n]
+  set loads {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    set ok 0
+    set detail "rst_n meets [llength $loads] pins: [join [lmap iterm [lrange $loads 0 3] {pin_name $iterm}] {, }]"
+  } else {
+    lassign [box_center [[lindex [$port getBPins] 0] getBBox]] pin_x pin_y
+    lassign [box_center [$buffer getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set driven {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven [$iterm getNet]
+      }
+    }
+    set direct [lmap iterm [$driven getITerms] {expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]}}]
+    set behind [lmap iterm [follow_loads $driven] {pin_name $iterm}]
+    set held [expr {[$buffer isDoNotTouch] ? "held" : "not held"}]
+    set ok [expr {[$buffer isDoNotTouch] && $distance <= 5 * $::dbu && [llength $behind] > 0}]
+    set detail [format "rst_n meets only %s (%s, %s), %s um from its pin, which drives %s and so reaches %s" \
+      [$buffer getName] [[$buffer getMaster] getName] $held [um $distance] [join $direct {, }] [join $behind {, }]]
+  }
+  result "reset port buffer" $ok $detail
+
   check_chains {*}[dict get $::settings SCAN_PORT_BITS]
 
   # the planes' own chains come through the slice's ports

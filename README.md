@@ -94,10 +94,15 @@ Other open items:
   not the total, and the flow stops above 75 (runs/21-slice-route-overflow.rst).
 - Mutant survivors 1 and 96 at the slice and 90 and 95 at the plane stay
   listed as weaknesses of the benches (runs/05-function-signoff.rst).
-- The flow inserts no port buffer of its own on rst_n, whose reset bypass gate
-  is held as synthesized. The sign-off's port buffer check passes because a
-  repair buffer takes all of its loads, and another placement failed it
-  (runs/21-slice-route-overflow.rst).
+- In release 1.0 rst_n has no port buffer of its own, because its reset bypass
+  gate is held as synthesized and port buffering passes it by. The sign-off's
+  port buffer check passes because a repair buffer takes all of its loads, and
+  another placement failed it (runs/21-slice-route-overflow.rst). The slice's
+  floorplan now inserts a held buffer for rst_n beside its pin, and the
+  floorplan check's rule "reset port buffer" requires it (23 rules at the
+  slice). The placed slice reads rst_n driving only that buffer, 2.28 um from
+  the pin, and the release 1.0 layout fails the rule. No routed layout or
+  sign-off has yet been run with the buffer.
 - The sign-off's DRC deck checks a draw of 10 um windows on a die of more than
   36 (a fifth, or 36 at least), so 76 of the plane's 112 windows and 1,058 of
   the slice's 1,323 were not checked in these runs.
