@@ -36,6 +36,7 @@ module egress_tb;
             egress_bank #(.W(4)) u_bank (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(1'b0),
                 .xout_valid(xout_valid[p]),
                 .xout_sop(xout_sop[p]),
                 .xout_data(xout_data[p]),
@@ -62,6 +63,7 @@ module egress_tb;
     egress_port #(.W(4)) dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .out_valid(out_valid),
         .out_sop(out_sop),
         .out_data(out_data),

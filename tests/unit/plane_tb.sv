@@ -389,8 +389,12 @@ module plane_tb;
             end
         end
 
+        // Release the reset on a falling edge. Verilator shows the registers a write made just
+        // after a rising edge at that same edge, while the clock gates still pulse on the enables
+        // they latched with the reset, so gated registers would leave reset with their enables low.
         rst_n <= 1'b0;
         wait_cycles(4);
+        @(negedge clk);
         rst_n <= 1'b1;
         wait_cycles(4);
 

@@ -7,11 +7,11 @@ build=$root/build/top_unit
 mkdir -p "$build"
 
 # the clock gate cell runs from the kit's own model
-cells=${ASAP7_SEQ_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+gate_model=${GATE_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 
 {
     ls "$root"/rtl/*.v "$root"/models/*.v
-    echo "$cells"
+    echo "$gate_model"
     echo "$root/tests/unit/slice_smoke_tb.sv"
 } > "$build/files.f"
 

@@ -67,6 +67,7 @@ module test_units_tb;
   mbist_sequencer u_mbist_seq (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start_async    (mbist_start),
     .port_idle      (port_idle),
     .credits_rest   (credits_rest),
