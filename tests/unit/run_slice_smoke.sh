@@ -23,6 +23,6 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
     exit 1
 }
 
+# a run that stops before its summary line fails as well
 "$build/obj/Vslice_smoke_tb" "$@" | tee "$build/run.log"
-grep -q "^0 passed\|[1-9][0-9]* failed" "$build/run.log" && exit 1
-exit 0
+grep -q "^[1-9][0-9]* passed, 0 failed" "$build/run.log"
