@@ -30,6 +30,14 @@ early-slice: synth-slice
 ci: function ci-flow early
 test: ci
 
+# development unit benches, outside ci, with the clock gate model of the four-state check
+UNIT_BENCHES = run_test_units run_egress run_plane run_slice_smoke
+.PHONY: unit
+unit:
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	  $(filter GATE_MODEL=%,$(SIM_SETTINGS)) sh tests/unit/$$bench.sh || { echo "FAIL $$bench"; status=1; }; \
+	done; exit $$status
+
 # every check at every level: the sign-off of the plane, then of the slice, then the project's own
 # scripts on the final layouts and netlists
 SIGNOFF_OUT = $(BUILD)/signoff

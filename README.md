@@ -195,9 +195,11 @@ planes' own cells and supply wiring. `make clock-tree-plane clock-tree-slice`
 give the insertion delay and skew at the slow and fast corners. `make
 test-figures` shows every script refusing a bad input from tests/cases.
 
-`make model` runs the protocol models (outside CI; it installs the Murphi
-compiler from Debian), and `make doc-pictures` redraws the pictures in
-doc/pictures, the routed slice by unit among them (`make picture-slice-units`).
+`make unit` runs the development unit benches of tests/unit in Verilator
+(outside CI) and fails when one of them fails. `make model` runs the protocol
+models (outside CI; it installs the Murphi compiler from Debian), and `make
+doc-pictures` redraws the pictures in doc/pictures, the routed slice by unit
+among them (`make picture-slice-units`).
 
 The tools that synthesize, place and route, simulate and check equivalence,
 their versions and the step each one runs are listed in tools/README.rst. The
