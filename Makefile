@@ -43,7 +43,8 @@ unit:
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_SCRIPTS = check-final-plane check-final-slice scan-shift-plane scan-shift-slice \
   xcheck-final-plane xcheck-final-slice flat-timing-plane flat-timing-slice slvt-plane slvt-slice \
-  utilization-plane channels-slice ir-peak-plane ir-peak-slice ir-flat-slice clock-tree-plane clock-tree-slice
+  utilization-plane channels-slice ir-peak-plane ir-peak-slice ir-flat-slice clock-tree-plane clock-tree-slice \
+  clock-gates-plane clock-gates-slice power-units-plane power-units-slice
 .PHONY: signoff signoff-plane signoff-slice
 signoff: signoff-plane signoff-slice $(SIGNOFF_SCRIPTS)
 
@@ -227,16 +228,19 @@ clock-gates-slice: final-slice views-plane
 # logic power by unit and cell class at the workload's peak, from a sign-off run's instance power,
 # and the saving that gating the enabled flip-flops should give; a gated flip-flop and a gate count
 # at the power of the slice's gated ingress rows
+# Each level's logic power must be 20% below release 1.0's (runs/24-power-by-unit.rst).
 UNITS_INSTANCES ?=
+PLANE_LOGIC_BASELINE ?= 11.728
+SLICE_LOGIC_BASELINE ?= 64.581
 power-units-plane: final-plane
 	python3 -B scripts/power_by_unit.py $(addprefix --liberty ,$(PLANE_TYPICAL_LIBS)) --limits signoff/plane.limits.toml \
 	  --reference $(SLICE_POWER_RUN) $(if $(UNITS_INSTANCES),--instances $(UNITS_INSTANCES)) \
-	  $(PLANE_NETLIST) $(PLANE_POWER_RUN)
+	  $(if $(PLANE_LOGIC_BASELINE),--baseline $(PLANE_LOGIC_BASELINE)) $(PLANE_NETLIST) $(PLANE_POWER_RUN)
 
 power-units-slice: final-slice views-plane
 	python3 -B scripts/power_by_unit.py $(addprefix --liberty ,$(SLICE_TYPICAL_LIBS)) --limits signoff/slice.limits.toml \
 	  --block xbar_plane=$(PLANE_POWER_RUN) $(if $(UNITS_INSTANCES),--instances $(UNITS_INSTANCES)) \
-	  $(SLICE_NETLIST) $(SLICE_POWER_RUN)
+	  $(if $(SLICE_LOGIC_BASELINE),--baseline $(SLICE_LOGIC_BASELINE)) $(SLICE_NETLIST) $(SLICE_POWER_RUN)
 
 # each figure script on an input that it must refuse
 # $(1) name, $(2) command
@@ -275,6 +279,7 @@ test-figures: final-plane plane-views
 	  tests/cases/clock_gates_bad.v)
 	$(call expect_failure,power-units,$(MAKE) --no-print-directory power-units-plane \
 	  UNITS_INSTANCES=tests/cases/ir_power_other_names.tsv)
+	$(call expect_failure,power-target,$(MAKE) --no-print-directory power-units-plane PLANE_LOGIC_BASELINE=8.0)
 
 # the slice's power sources for sign-off, from the bump list (make bumps writes that)
 .PHONY: bump-sources

@@ -500,6 +500,9 @@ def main():
                              "(the level's own run if not given)")
     parser.add_argument("--clock", default="clk", help="the clock port whose flip-flops may be gated")
     parser.add_argument("--target", type=float, default=20.0, help="logic power saving asked, in percent")
+    parser.add_argument("--baseline", type=float, metavar="MW",
+                        help="logic power of the release before, in mW; the run's logic power must be the "
+                             "target's share below it, or the script fails")
     parser.add_argument("--gate-load", type=int, default=22, help="flip-flops that one gate clocks at most")
     parser.add_argument("--smallest-group", type=int, default=4, help="fewest flip-flops worth a gate")
     parser.add_argument("netlist", help="final netlist of the level")
@@ -621,7 +624,17 @@ def main():
     verdict = "meets it" if after <= bar else f"misses it by {(after - bar) * 1e3:.3f} mW"
     print(f"logic after gating {after * 1e3:.3f} mW ({100 * (after - logic) / logic:+.1f}%), "
           f"target at most {bar * 1e3:.3f} mW ({args.target:g}% below {logic * 1e3:.3f} mW): {verdict}")
-    return 0
+    if args.baseline is None:
+        return 0
+
+    # the run against the release before
+    baseline = args.baseline / 1e3
+    bar = baseline * (1 - args.target / 100)
+    passed = logic <= bar
+    print(f"{'PASS' if passed else 'FAIL'} logic power {logic * 1e3:.3f} mW, "
+          f"{100 * (logic - baseline) / baseline:+.1f}% against {baseline * 1e3:.3f} mW, "
+          f"at most {bar * 1e3:.3f} mW ({args.target:g}% below)")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
