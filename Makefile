@@ -126,9 +126,9 @@ spef-slice: views-plane
 	$(call extract,$(SLICE_FINAL)/xbar_slice.def,$(ROUTED_SLICE_LEFS),$(SLICE_SPEF))
 
 # what chip integration takes of each level: GDS, abstract, a timing view for each corner, the
-# final netlist, parasitics and the constraints of every mode
+# final netlist, parasitics and plain constraints of every mode and corner
 HANDOFF = $(BUILD)/handoff
-handoff: views-plane views-slice spef-plane spef-slice
+handoff: views-plane views-slice spef-plane spef-slice handoff-sdc-plane handoff-sdc-slice
 	@set -e; for level in plane slice; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/final/xbar_$$level.gds $(BUILD)/$$level/final/xbar_$$level.v $(HANDOFF)/$$level/; \
@@ -137,10 +137,96 @@ handoff: views-plane views-slice spef-plane spef-slice
 	  cp $(BUILD)/$$level/views/xbar_$${level}_ss.lib \
 	    $(BUILD)/$$level/views/xbar_$${level}_tt.lib $(BUILD)/$$level/views/xbar_$${level}_ff.lib $(HANDOFF)/$$level/; \
 	  cp $(BUILD)/$$level/parasitics/xbar_$$level.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.sdc constraints/$${level}_drivers.sdc $(HANDOFF)/$$level/; \
+	  rm -f $(HANDOFF)/$$level/*.sdc; \
+	  cp $(BUILD)/$$level/handoff_sdc/*.sdc $(HANDOFF)/$$level/; \
 	done
 	@cp doc/integration.rst signoff/slice_bumps.toml flow/slice/bumps.csv $(HANDOFF)/slice/
 	@ls -l $(HANDOFF)/plane $(HANDOFF)/slice
+
+# Plain SDC of each mode and corner, written from the project's constraints on the final layout. The
+# port budgets of constraints/*.sdc count from the clock arrival at the register nearest the mean, which
+# the sign-off's procedures find in the session, so their numbers are taken once here.
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_THREADS = 4
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+# the kit's sequential libraries with the clock gates read as sign-off reads them (scripts/icg_liberty.py)
+GATE_LIB_DIR = $(BUILD)/liberty
+gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(GATE_LIB_DIR)/$(notdir $(basename $(lib:.gz=))).lib,$(lib)))
+.PHONY: gate-liberty
+gate-liberty:
+	@for lib in $(sort $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(call corner_libs,slice,$(corner)),\
+	    $(if $(findstring _SEQ_,$(lib)),$(lib))))); do \
+	  python3 scripts/icg_liberty.py $$lib $(GATE_LIB_DIR)/$$(basename $${lib%.gz} .lib).lib > /dev/null || exit 1; \
+	done
+
+plane_handoff_libs = $(call gate_libs,$(call plane_corner_libs,$(1)))
+slice_handoff_libs = $(call gate_libs,$(call slice_corner_libs,$(1))) $(PLANE_VIEWS)/xbar_plane_$(call lower,$(1)).lib
+
+# $(1) level, $(2) DEF, $(3) SPEF, $(4) LEF files, $(5) further inputs
+define handoff_sdc
+	@mkdir -p $(BUILD)/$(1)/handoff_sdc
+	@for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
+	$(STAGE) $(BUILD)/$(1)/stamps/handoff_sdc $(BUILD)/$(1)/handoff_sdc/xbar_$(1)_$(lastword $(MODES))_ff.sdc \
+	  $(2) $(3) $(4) $(5) $(ROOT)/constraints/$(1)_drivers.sdc $(ROOT)/constraints/$(1).sdc \
+	  $(SIGNOFF_SDC_DIR)/sdc.tcl $(ROOT)/scripts/handoff_sdc.tcl -- \
+	  xargs -P $(HANDOFF_THREADS) -L 1 sh -c 'corner=$$(echo $$1 | tr A-Z a-z); \
+	    HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 HANDOFF_LIBS="$$(case $$1 in SS) echo "$(call $(1)_handoff_libs,SS)";; \
+	      TT) echo "$(call $(1)_handoff_libs,TT)";; *) echo "$(call $(1)_handoff_libs,FF)";; esac)" \
+	    HANDOFF_LEFS="$(4)" HANDOFF_DEF=$(2) HANDOFF_SPEF=$(3) \
+	    HANDOFF_SDC="$(ROOT)/constraints/$(1)_drivers.sdc $(ROOT)/constraints/$(1).sdc" \
+	    HANDOFF_SDC_NAMES="constraints/$(1)_drivers.sdc constraints/$(1).sdc" \
+	    HANDOFF_OUT=$(BUILD)/$(1)/handoff_sdc/xbar_$(1)_$${0}_$$corner.sdc \
+	    $(OPENROAD) -no_splash -exit -threads 2 $(ROOT)/scripts/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_sdc/$$0-$$corner.log 2>&1 \
+	    || { grep -v -E "STA-1212|ODB-" $(BUILD)/$(1)/handoff_sdc/$$0-$$corner.log | tail -5; exit 1; }'
+endef
+
+.PHONY: handoff-sdc-plane handoff-sdc-slice
+handoff-sdc-plane: final-plane spef-plane gate-liberty
+	$(call handoff_sdc,plane,$(PLANE_DEF),$(PLANE_SPEF),$(PLANE_LEFS),$(wildcard $(GATE_LIB_DIR)/*.lib))
+
+handoff-sdc-slice: final-slice spef-slice views-plane gate-liberty
+	$(call handoff_sdc,slice,$(SLICE_DEF),$(SLICE_SPEF),$(ROUTED_SLICE_LEFS),$(foreach corner,ss tt ff,$(PLANE_VIEWS)/xbar_plane_$(corner).lib) \
+	  $(wildcard $(GATE_LIB_DIR)/*.lib))
+
+# Each plain SDC read alone by the timer on the hand-off's own netlist and parasitics, and its port
+# slacks against those of a sign-off run on the same layout, by mode, corner and port group. With
+# HANDOFF_CLOCK_GATES=kit the kit's Liberty is read as it stands, and shift mode at the slice then
+# leaves the registers behind the clock gates untimed, as scripts/icg_liberty.py explains.
+PLANE_TIMING_RUN ?= $(BUILD)/signoff/plane
+SLICE_TIMING_RUN ?= $(BUILD)/signoff/slice
+HANDOFF_TIMING_TOLERANCE = 0.01
+HANDOFF_CLOCK_GATES ?= signoff
+handoff_timing_libs = $(if $(filter kit,$(HANDOFF_CLOCK_GATES)),$(call corner_libs,$(1),$(2)),$(call gate_libs,$(call corner_libs,$(1),$(2))))
+HANDOFF_TIMING_DIR = handoff_timing/$(HANDOFF_CLOCK_GATES)
+
+# $(1) level, $(2) sign-off run, $(3) hand-off views of the blocks, by corner
+define handoff_timing
+	@mkdir -p $(BUILD)/$(1)/$(HANDOFF_TIMING_DIR)
+	@for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
+	xargs -P $(HANDOFF_THREADS) -L 1 sh -c 'corner=$$(echo $$1 | tr A-Z a-z); \
+	  PLAIN_LIBS="$$(case $$1 in SS) echo "$(call handoff_timing_libs,$(1),SS)";; \
+	    TT) echo "$(call handoff_timing_libs,$(1),TT)";; *) echo "$(call handoff_timing_libs,$(1),FF)";; esac) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib \
+	    $(if $(3),$(3)_$$corner.lib)" \
+	  PLAIN_NETLIST=$(HANDOFF)/$(1)/xbar_$(1).v PLAIN_TOP=xbar_$(1) PLAIN_SPEF=$(HANDOFF)/$(1)/xbar_$(1).spef \
+	  PLAIN_SDC=$(HANDOFF)/$(1)/xbar_$(1)_$${0}_$$corner.sdc PLAIN_OUT=$(BUILD)/$(1)/$(HANDOFF_TIMING_DIR)/$$0-$$1.tsv \
+	  $(STA) -no_splash -exit scripts/handoff_timing.tcl > $(BUILD)/$(1)/$(HANDOFF_TIMING_DIR)/$$0-$$1.log 2>&1'; \
+	status=$$?; \
+	for mode in $(MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  grep -E '^(read|FAIL) ' $(BUILD)/$(1)/$(HANDOFF_TIMING_DIR)/$$mode-$$corner.log \
+	    || { echo "FAIL $$mode $$corner:"; grep -v STA-1212 $(BUILD)/$(1)/$(HANDOFF_TIMING_DIR)/$$mode-$$corner.log | tail -3; }; \
+	done; done; \
+	if [ $$status -ne 0 ]; then exit 1; fi
+	@python3 scripts/handoff_slacks.py --level $(1) --signoff $(2)/timing --plain $(BUILD)/$(1)/$(HANDOFF_TIMING_DIR) \
+	  --tolerance $(HANDOFF_TIMING_TOLERANCE) --table $(BUILD)/$(1)/$(HANDOFF_TIMING_DIR)/slacks.txt
+endef
+
+.PHONY: handoff-timing-plane handoff-timing-slice
+handoff-timing-plane: handoff gate-liberty
+	$(call handoff_timing,plane,$(PLANE_TIMING_RUN))
+
+handoff-timing-slice: handoff gate-liberty
+	$(call handoff_timing,slice,$(SLICE_TIMING_RUN),$(HANDOFF)/plane/xbar_plane)
 
 # the PCS-edge pin order of the slice's hand-off abstract, as doc/integration.rst gives it
 PIN_ORDER = python3 scripts/pin_order.py --notch "$(call config_value,slice,NOTCH)" \

@@ -38,22 +38,55 @@ with their sizes and the commit that built them in runs/23-release.rst.
      - parasitics extracted from the routed DEF. ASAP7 has one set of extraction
        rules, so this one file serves the slow and the fast corner, as it does in
        sign-off.
-   * - ``<level>.sdc``, ``<level>_drivers.sdc``
-     - the constraints of every mode as sign-off reads them, and the port
-       drivers in a file of their own
+   * - ``xbar_<level>_<mode>_<corner>.sdc``
+     - plain constraints of each mode (``func``, ``shift``, ``mbist``) at each
+       corner (``ss``, ``tt``, ``ff``), with the port drivers
    * - ``integration.rst``, ``bumps.csv``, ``slice_bumps.toml`` (slice only)
      - these notes, the bump list and the bumps as sign-off's power sources
 
-One SDC holds the three modes. The mode is taken from the ``SIGNOFF_MODE``
-environment variable (``func``, ``shift`` or ``mbist``), and a plain read gives
-``func``. The SDC sources the installed sign-off's ``/opt/signoff/sdc.tcl``,
-whose procedures count the port delays from the mean clock arrival at the
-registers. Setup is timed with the SS view and hold with the SS and FF views,
-as in sign-off. The
-Liberty views give only the timing seen at the ports, which is the setup and
-hold of each input and the clock-to-output of each output. Paths between
-registers inside a level are timed by its sign-off and by the flat analysis of
-the whole slice.
+Each SDC is plain SDC and reads no other file. Times are in ps and loads in
+fF, the units of the kit's Liberty. It holds the clocks (propagated), the case
+analysis of its mode, the derates, the loads and driving cells of the ports,
+the port delays and the exceptions. ``make handoff`` writes the files from the
+project's constraints on the final layout of the level.
+
+The port budgets count from the clock arrival at the register nearest the mean
+arrival of the level's registers, as sign-off counts them. That arrival differs
+from corner to corner, so each corner has a file of its own, in which it is
+added to the budgets as a number. A ``-max`` delay takes the register's late
+arrival and a ``-min`` delay its early one, since that is how the timer counts
+a delay from a reference pin. The third comment line of each file names the
+register and both arrivals. The TAP pins count from the edge at the ``tck`` pin
+and are the same at every corner.
+
+A file is read with the Liberty of its own corner, one session for each mode
+and corner, as in sign-off. On the hand-off netlist and parasitics (at the
+slice with the plane's Liberty view of the same corner) every port group then
+has the worst slack that sign-off gives it (runs/25-plain-handoff-sdc.rst).
+
+The slice's bound on the asynchronous ``rst_n`` and ``trst_n``
+(``set_max_delay -ignore_clock_latency``) counts the output budgets without the
+clock arrival. The plain output delays hold that arrival, so each file gives the
+bound again to those outputs, shorter by the late arrival. It matters in shift
+mode, where ``rst_n`` reaches ``in<i>_ready`` and ``out<j>_valid`` past the
+bypassed synchronizer.
+
+The kit's clock gates (``ICGx*``) have a fall arc from ``CLK`` to ``GCLK``
+under the condition ``(ENA) + (!ENA * SE)`` beside their plain arcs. Where case
+analysis holds ``SE`` at 1, as ``scan_en`` does in shift mode, OpenSTA takes the
+condition as met and turns the plain arcs off, so that no rising edge passes the
+gate. Read so, shift mode at the slice leaves 8,243 registers behind the clock
+gates untimed (16,435 register pins and ``scan_out[53]``), although every port
+group keeps the worst slack that sign-off gives it. Sign-off reads the cells
+with the ``when`` attribute of that arc deleted (the project's
+``scripts/icg_liberty.py`` writes the kit's sequential Liberty so), and read
+that way every endpoint is timed as in sign-off.
+
+Setup is timed with the SS view and hold with the SS and FF views, as in
+sign-off. The Liberty views give only the timing seen at the ports, which is
+the setup and hold of each input and the clock-to-output of each output. Paths
+between registers inside a level are timed by its sign-off and by the flat
+analysis of the whole slice.
 
 PCS-edge pin order
 ------------------

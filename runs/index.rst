@@ -416,6 +416,28 @@ sign-off). Hold is at the fast corner.
      - n/a
      - n/a
      - n/a
+   * - 25-plain-handoff-sdc
+     - 7314033
+     - plane
+     - plain hand-off SDC of three modes at three corners, each read alone on the release layout; port slacks equal the release run's
+     - +49.1 (plain SDC)
+     - 0
+     - +10.1 (plain SDC, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 25-plain-handoff-sdc
+     - 7314033
+     - slice
+     - plain hand-off SDC of three modes at three corners, each read alone on the release layout; port slacks equal the release run's
+     - +19.3 (plain SDC)
+     - 0
+     - +9.2 (plain SDC, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.

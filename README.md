@@ -144,13 +144,17 @@ netlists and checks each bit that comes out.
 |---|---|---|---|
 | 1.0 | 7314033 | v1.0 | both levels routed to GDS; the plane signed off, the slice open on slice:ir; hand-off views listed in runs/23-release.rst |
 
-`make handoff` writes the hand-off views of both levels into build/handoff:
-GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of every mode, the
-integration notes and the bump map. doc/integration.rst describes them for chip
-integration. The integration notes of commit 7314033 give the ready pin's place
-within a lane group wrongly (last, where it is third). doc/integration.rst as
-amended after the release gives the order as built, and `make pin-order-slice`
-checks it on the hand-off abstract.
+`make handoff` writes the hand-off views of both levels into build/handoff: GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF, plain SDC of every mode at each
+corner, the integration notes and the bump map. doc/integration.rst describes
+them for chip integration. The hand-off of commit 7314033 carried the
+constraints as sign-off reads them, which source the installed sign-off's own
+Tcl. The plain SDC written from release 1.0's layout gives every port group the
+worst slack of that release's sign-off runs (runs/25-plain-handoff-sdc.rst). The
+integration notes of commit 7314033 give the ready pin's place within a lane
+group wrongly (last, where it is third). doc/integration.rst as amended after
+the release gives the order as built, and `make pin-order-slice` checks it on
+the hand-off abstract.
 
 ## Use
 
@@ -174,8 +178,12 @@ views, `make cts-slice` builds its clock tree, `make route-slice` routes it
 routing, and timing is repaired once more on the routed slice), `make
 final-slice` writes its GDS and `make views-slice` its abstract and timing
 views. `make handoff` (also plain `make`) collects the views of both levels in
-build/handoff, and `make pin-order-slice` checks the PCS-edge pin order of the
-slice's hand-off abstract. `make placed-timing-plane placed-timing-slice`
+build/handoff and writes their plain SDC from the final layouts, and `make
+pin-order-slice` checks the PCS-edge pin order of the slice's hand-off abstract.
+`make handoff-timing-plane handoff-timing-slice` read each plain SDC alone on
+the hand-off netlist and parasitics and compare the worst slack of every port
+group with that of a sign-off run (PLANE_TIMING_RUN and SLICE_TIMING_RUN, by
+default the whole sign-off's). `make placed-timing-plane placed-timing-slice`
 reads the placed slack by mode.
 
 The project's own checks read the final DEFs, netlists and parasitics
