@@ -19,6 +19,13 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 shift
 
+# one stage at a time in a build, when LAYOUT_LOCK names the lock
+if [ -n "${LAYOUT_LOCK:-}" ]; then
+  mkdir -p "$(dirname "$LAYOUT_LOCK")"
+  exec 9>>"$LAYOUT_LOCK"
+  flock 9
+fi
+
 digest=$(
   for input in "${inputs[@]}"; do
     [ -e "$input" ] || { echo "missing input $input" >&2; exit 1; }
@@ -41,6 +48,6 @@ fi
 mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp"
 echo "$name: running"
-"$@"
+"$@" 9>&-
 [ -e "$output" ] || { echo "$name: $output was not written" >&2; exit 1; }
 echo "$digest" > "$stamp"

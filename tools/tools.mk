@@ -9,7 +9,9 @@ THREADS := 8
 TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(TOOLS)/..)
 BUILD := $(ROOT)/build
-STAGE := $(TOOLS)/stage.sh
+# Every synthesis and layout stage of both levels runs alone, under one lock, whatever make's -j, so
+# that each has its THREADS to itself.
+STAGE := LAYOUT_LOCK=$(BUILD)/layout.lock $(TOOLS)/stage.sh
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -57,9 +59,11 @@ synth-slice:
 
 # layout
 # Each stage of the flow runs alone (its do- target) once the content of its inputs has changed.
-# The netlist comes from synthesis above, so make must not rebuild the flow's own.
+# The netlist comes from synthesis above, so make must not rebuild the flow's own. The steps that
+# copy a stage's results are goals of their own, which a make with jobs would start before the stage
+# ends, so the flow's make runs serially (-j1) and leaves the jobserver of the make above it.
 orfs_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1)/flow FLOW_VARIANT=base OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(2) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
