@@ -167,9 +167,13 @@ and equivalence proof, and the early constraint run of both levels.
 off. It runs the plane's whole sign-off and then the slice's, each recorded in
 runs/signoff.csv with its reports in build/signoff/plane and
 build/signoff/slice, and then the project's own checks on the final layouts
-and netlists, which fail the target when one fails or cannot run. Run it
-without `-j`, since the layout stages run their own parallel steps. It took
+and netlists, which fail the target when one fails or cannot run. It took
 about two hours on 8 cores.
+
+`make -j` is safe. Syntheses and layout stages run one at a time in a build
+whatever the jobs, each with its 8 threads, and `make -j8 synth-plane
+place-plane` gave the same stage results as a serial run (tools/README.rst).
+The project's own checks and figures may then run side by side.
 
 The layout targets run in order. `make views-plane` takes the plane to GDS and
 writes its views, `make place-slice` places the slice on the routed plane's
