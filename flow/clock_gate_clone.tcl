@@ -1,37 +1,40 @@
 # clock gates cloned by load
-# A gate drives at most CLOCK_GATE_LOAD registers, so that its branch meets the clock slew with
-# no buffer below it and its enable is sampled close to its registers. The registers of a gate
-# are halved along their longer spread until each share fits, each share gets a copy of the gate
-# on the same enable, test enable and clock, and every copy stands at the centre of its share.
-# Gates that drive a macro's clock pin are left alone.
+# A gate drives at most CLOCK_GATE_LOAD registers within CLOCK_GATE_SPAN um (width and height of
+# their box added), so that its branch meets the clock slew with no buffer below it and its
+# enable is sampled close to its registers. The registers of a gate are halved along their longer
+# spread until each share fits, each share gets a copy of the gate on the same enable, test
+# enable and clock, and every copy stands at the centre of its share. Gates that drive a macro's
+# clock pin are left alone. With the load limit alone, the ten dispatch registers of an ingress
+# port kept one gate across 80 um, and the branch below it read 69.5 ps of slew at TT.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
 if {$gate_master eq "NULL"} {
   error "clock_gate_clone: no master $::env(CLOCK_GATE_MASTER)"
 }
 set load_limit $::env(CLOCK_GATE_LOAD)
+set span_limit [expr {round($::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# shares of at most limit pins, each a list of {iterm x y}
-proc split_pins {pins limit} {
+# shares of at most limit pins within span, each a list of {iterm x y}
+proc split_pins {pins limit span} {
   set count [llength $pins]
-  if {$count <= $limit} {
-    return [list $pins]
-  }
   set xs [lmap pin $pins {lindex $pin 1}]
   set ys [lmap pin $pins {lindex $pin 2}]
   set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $limit && $x_spread + $y_spread <= $span)} {
+    return [list $pins]
+  }
   set axis [expr {$x_spread >= $y_spread ? 1 : 2}]
   set sorted [lsort -integer -index $axis $pins]
-  set shares [expr {($count + $limit - 1) / $limit}]
+  set shares [expr {max(2, ($count + $limit - 1) / $limit)}]
   set first [expr {($count * ($shares / 2) + $shares - 1) / $shares}]
-  concat [split_pins [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [split_pins [lrange $sorted $first end] $limit]
+  concat [split_pins [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [split_pins [lrange $sorted $first end] $limit $span]
 }
 
 set gates {}
@@ -65,7 +68,7 @@ foreach gate $gates {
     continue
   }
 
-  set shares [split_pins $pins $load_limit]
+  set shares [split_pins $pins $load_limit $span_limit]
   set index 0
   foreach share $shares {
     if {$index == 0} {
@@ -97,4 +100,4 @@ foreach gate $gates {
     incr cloned
   }
 }
-puts "clock gates: [llength $gates] in all, $kept at macros kept, $cloned cloned into $copies more, at most $load_limit registers each"
+puts "clock gates: [llength $gates] in all, $kept at macros kept, $cloned cloned into $copies more, at most $load_limit registers within $::env(CLOCK_GATE_SPAN) um each"

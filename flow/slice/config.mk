@@ -101,9 +101,10 @@ export BANK_CLOCK_LEAD = 3
 # the clock gate in front of each bank clock pin, and the size that it takes after the tree
 export BANK_CLOCK_GATE = ICGx*_ASAP7_75t_*
 export BANK_CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
-# register clock gates, cloned so that none drives more registers than this
+# register clock gates, cloned so that none drives more registers, or registers further apart, than this
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
 export CLOCK_GATE_LOAD = 20
+export CLOCK_GATE_SPAN = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 # The plane's sign-off read fast-corner hold 4 ps below the flow's margin, and flat timing reads a
