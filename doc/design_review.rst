@@ -5,7 +5,9 @@ The plan of the slice was reviewed before design work by reviewers who had no
 part in it and worked from the requirements and the plan alone. They worked
 ordinary traffic, limits, errors, mode changes and the budgets through it. Each
 row below is a fault they showed, with its failing case. Rows R1 to R11 come
-from that review. Rows C1 to C4 come from a second review of the revised plan.
+from that review. Rows C1 to C4 come from a second review of the revised plan,
+and rows R12 to R16 from the review of the plan of release 1.1, which gates the
+clocks throughout.
 The fix of each row is part of *Cardamom-XBAR specification*, and the last
 column names the run that covers it.
 
@@ -155,6 +157,59 @@ column names the run that covers it.
      - medium
      - The head timers hold their counts while MBIST holds the ports closed.
      - ``test=mbist`` (cells that wait out the test under a short limit)
+   * - R12
+     - Gates inferred by synthesis sit outside the ``clock_gate`` wrapper, and
+       nothing connects their test enable. A 10-bit descriptor of crosspoint
+       (3, 5) behind a gate with its test enable tied low gets no shift clock
+       while its functional enable is 0, and its chain stalls.
+     - high
+     - Every gate is written in the RTL through ``clock_gate``, one for each
+       enable, with ``scan_en`` on its test enable. Synthesis infers none.
+     - ``make clock-gates-plane clock-gates-slice`` (every ICG inside the
+       wrapper, its test enable on ``scan_en`` or, at a memory alone, tied low;
+       seen to fail on tests/cases/clock_gates_bad.v), scan shift through every
+       chain, the sign-off's equivalence; run 26 (plane)
+   * - R13
+     - Loading a pipeline stage only with valid data leaves its ``sop`` unknown
+       after reset until the first cell arrives, and after a core reset in
+       mid-traffic a stale ``sop`` can read 1 beside a low valid.
+     - medium
+     - Valid, ``sop`` and every control bit stay in a group that loads every
+       cycle or has the reset in its enable. Only payload and tag bits go
+       behind a valid-driven gate.
+     - four-state check after reset on the RTL and synthesized netlists of both
+       levels, ``test=reset_core`` and ``test=reset_tap`` on the RTL and in
+       gate-level simulation; run 26
+   * - R14
+     - One ICG cannot drive a wide group within the clock slew limit. The
+       strongest ICG reaches 87 ps at TT into 46 fF, and a 64-flop group is
+       30.5 fF before its wire, against 60 ps at TT and release 1.0's 56.9 ps.
+     - medium
+     - Gates cloned by load before the tree, at most 20 registers each, the
+       buffers below a gate counted in its subtree, and the worst register
+       clock slew no worse than 56.9 ps at TT.
+     - the sign-off's clocks check at both levels, ``make clock-tree-plane
+       clock-tree-slice``; run 26 (plane)
+   * - R15
+     - Removing about 3,800 feedback muxes moves the plane from 54.4% to
+       between 49% and 52% of its frozen outline.
+     - medium
+     - Utilization measured on the first gated netlist. Outside 53% to 55%
+       the plane's outline is derived again to 54%, and the slice is placed
+       around it within its frozen outline.
+     - ``make utilization-plane`` (50.86% in the frozen outline, 54.43% at 265
+       rows), ``make channels-slice``, the die area goals; run 26
+   * - R16
+     - The enable budget left out the ICG's enable setup (66.5 ps at SS against
+       the flip-flop's 26.6 ps), so an enable loses 90 to 145 ps with OCV. The
+       egress output group's enable comes from ``out<i>_ready`` behind the
+       425 ps input delay.
+     - low
+     - Loss stated as subtree delay, setup difference and OCV. Port-driven
+       enables budgeted against the port delay, and the egress output group
+       left ungated, because it cannot meet it.
+     - the sign-off's gating checks at SS in func and mbist, port budgets; run
+       26 (plane)
 
 The reviewers also checked the following and found no fault: the bank rotation
 and its addressing, a read never overtaking its write, the reuse of crosspoint

@@ -495,6 +495,40 @@ against 2.0% at the egress banks. The gates of the crosspoint banks (commit
 de7ef00) answered 4.66% and 5.04% at the planes' pins, seen once each plane
 counted with its own power.
 
+Release 1.1 changes the RTL once more, to gate the clocks of every register
+group that holds its value in some cycles (section Clock gating). The reason is
+a review finding against the requirement of clock gating throughout: release
+1.0 gated the 64 banks and the 128 ingress buffer rows, 8,192 of the slice's
+39,400 flip-flops with its planes, and clocked every other flip-flop in every
+cycle behind a feedback mux. The power report of release 1.0's whole sign-off
+(run 22, and again from a fresh clone of a commit with the same design files)
+showed what that costs at the workload's peak window, at TT:
+
+==================  =========  =================  ===========  ==========  =============
+level               power      macros             logic        flip-flops  clock buffers
+==================  =========  =================  ===========  ==========  =============
+plane               37.81 mW   26.08 mW           11.73 mW     5.36 mW     1.86 mW
+slice, with its     294.5 mW   229.9 mW (planes   64.6 mW      24.9 mW     9.1 mW
+planes                         151.2, egress
+                               banks 78.7)
+==================  =========  =================  ===========  ==========  =============
+
+Only clock gates and the load conditions of payload registers change. The
+function at the ports, the memories and the slice's outline do not. Gating
+removes about 3,800 feedback muxes from each plane, and the first gated plane
+routed at 50.86% of the frozen core (5,188 um2 of cells, taps and banks), outside
+53% to 55%. Its core was therefore derived again to 54% from that layout: the
+width stays set by the bank pairs, and the height falls to 265 rows.
+
+===================================  ==========================================
+figure                               release 1.1
+===================================  ==========================================
+plane die                            136.62 x 73.71 um, core 1.08 um inside
+                                     (134.46 x 71.55 um)
+spine                                117.18 um tall, the planes on the core's
+                                     edges
+===================================  ==========================================
+
 Floorplan
 ---------
 
@@ -507,12 +541,12 @@ south-west corner, with the core 1.08 um inside the die.
 =========  ================  ================  ==================================
 region     x                 y                 contents
 =========  ================  ================  ==================================
-plane 0    1.08 to 137.70    187.65 to 265.68  ``u_plane0``, mirrored (MX)
-plane 1    139.86 to 276.48  187.65 to 265.68  ``u_plane1``, mirrored (MX)
-spine      0 to 276.48       79.11 to 187.65   egress banks in two rows, buses
+plane 0    1.08 to 137.70    191.97 to 265.68  ``u_plane0``, mirrored (MX)
+plane 1    139.86 to 276.48  191.97 to 265.68  ``u_plane1``, mirrored (MX)
+spine      0 to 276.48       74.79 to 191.97   egress banks in two rows, buses
                                                between hub and planes
-plane 2    1.08 to 137.70    1.08 to 79.11     ``u_plane2``, R0
-plane 3    139.86 to 276.48  1.08 to 79.11     ``u_plane3``, R0
+plane 2    1.08 to 137.70    1.08 to 74.79     ``u_plane2``, R0
+plane 3    139.86 to 276.48  1.08 to 74.79     ``u_plane3``, R0
 strip      276.48 to 323.19  0 to 266.76       ingress buses from the pins to
                                                the hub, spine buses into it
 hub        323.19 to 484.79  0 to 133.38       ingress and egress ports,
@@ -526,21 +560,24 @@ notch      323.19 to 484.79  133.38 to 266.76  PCS, outside the slice
    267 +----------+-+----------+----+
        | plane 0  | | plane 1  |    |
        |   (MX)   | |   (MX)   |    |<- in<i>       notch (PCS)
-   188 +----------+-+----------+    |
+   192 +----------+-+----------+    |
        | spine, banks of planes |    |
        | 0 and 1 above 2 and 3  |    |
    133 |                        +----+-------------------------+
        |                        |          ^ out<j>            |
-    79 +----------+-+----------+                               |
+    75 +----------+-+----------+                               |
        | plane 2  | | plane 3  |   hub                         |
        |   (R0)   | |   (R0)   |                               |
      0 +----------+-+----------+-------------------------------+
        0         138 140      276  323    test pins          485
 
-The spine is 108.54 um tall, 39 um more than planned. The east-west routes of
-the first placement did not fit between two full rows of banks at 70 um, and
-at 88.02 um global routing still overflowed at the spine's east end, which
-every bus between the hub and the spine crosses. The notch's edges lie on
+The spine is 117.18 um tall. It was 108.54 um at RTL freeze, 39 um more than
+planned, because the east-west routes of the first placement did not fit between
+two full rows of banks at 70 um, and at 88.02 um global routing still overflowed
+at the spine's east end, which every bus between the hub and the spine crosses.
+The gated plane of release 1.1 is 4.32 um lower (section RTL freeze), and the spine
+takes the 8.64 um that the planes leave, so that the planes stay on the core's
+edges. The notch's edges lie on
 multiples of 5.13 um, where the 0.57 um cells of the global router meet the
 rows and the sites. No routing cell along a pin edge is then cut by the notch.
 
@@ -672,11 +709,21 @@ and a slew aim of 60 ps. Its wires are estimated at the resistance of M5 and
 routed on M4 to M6. A bank clock pin (25 fF) loads a buffer as much as a whole
 leaf, so the clock pins of the bank clock gates are kept off the clock net while
 the tree is built. Each gate is then sized to ICGx4 and takes a leaf place of
-its own, fed from the root's output, in the middle of its bank pair's channel.
-The banks are then clocked about 60 ps ahead of the flip-flops at the slow
-corner and 40 ps at the fast one. This reduces the hold that the bank inputs
-need (50 ps in the bank model) and costs no setup, because the paths into or out
-of a bank have setup slack to spare. Once the tree is built, the constraints are
+its own in the middle of its bank pair's channel. It is fed from the net up the
+path of the nearest free leaf whose clock arrival comes closest to 30 ps ahead of
+that leaf's own feed, so that the banks are clocked ahead of the flip-flops.
+This reduces the hold that the bank inputs need (50 ps in the bank model) and
+costs no setup, because the paths into or out of a bank have setup slack to
+spare.
+
+Before the tree is built, each register clock gate is cloned by load, so that no
+gate drives more than 20 registers. A gate's registers are halved along their
+longer spread until each share fits, and a copy of the gate on the same enable,
+test enable and clock stands at the centre of each share. The tree builder then
+takes the gates as sinks at a leaf's depth and balances the gated registers
+against the free ones. In the first gated plane, at the slow corner with
+placement parasitics, the gated registers arrived at 267 to 291 ps by path and
+the free ones at 268 to 288 ps. Once the tree is built, the constraints are
 read again so that the port budgets count from the mean arrival at the
 flip-flops. Setup and hold are then repaired at the slow and the fast corner
 with a hold margin of 12 ps.
@@ -729,6 +776,113 @@ Full scan covers the ``clk`` domain. The TAP is not scanned. A plane has 8 scan
 chains and the top has 24 of its own, 56 in all at the slice. Chains are
 stitched by location after the first global placement. Clock gates take
 ``scan_en`` as their test enable and are open during shift.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of four bits or more whose load condition is not constant
+1 is clocked through a clock gate enabled by that condition. The gates are
+written in the RTL, one ``clock_gate`` for each enable, and synthesis infers
+none. Their test enable is ``scan_en``, so that shift clocks every flip-flop and
+capture exercises the functional enables. The gates of the memories' clock pins
+keep their test enable tied low, because the memories are not in the scan
+chains. A group with a synchronous reset has the reset in its enable, so that it
+cannot hold stale state through a reset. Pipeline payloads (transport stages,
+plane inputs, read pipelines, egress bank input registers) load only with valid
+data, so that their bits can be gated. Valid, ``sop`` and the other control bits
+of a stage load in every cycle or have the reset in their enable, so that no
+control output is unknown after reset. The layout clones each gate by load
+(section Clocking and timing).
+
+In the synthesized netlists, 3,655 of the plane's 4,009 flip-flops (91.2%) stand
+behind 218 register gates, and 19,602 of the top's 23,362 (83.9%) behind 794.
+With the planes, 34,222 of the slice's 39,398 flip-flops (86.9%) are gated. The
+plane has 16 memory gates and the top 64 besides. The gated groups are the
+following (bits over all copies of a unit):
+
+==================  ===========================================  ==============================================  ======  =====
+unit                group                                        enable                                          bits    gates
+==================  ===========================================  ==============================================  ======  =====
+crosspoint bank     write address and data                       write enable of the bank (rotated or BIST)      568     8
+(plane, 8)          read address                                 read enable of the bank (rotated or BIST)       56      8
+                    read data                                    ``read_done``                                   512     8
+plane input (8)     beat data and tag                            ``xin_valid``                                   552     8
+                    slot, output and slot choice                 reset or beat 0                                 96      8
+plane output (8)    descriptor entry k, one gate per entry       ``alloc_write[k]``                              1,024   128
+                    pick input and serve mask                    reset or a grant                                88      8
+                    read state                                   reset, start or a read in progress              32      8
+                    head slot, read input and slot               reset or start                                  96      8
+                    read tag                                     start                                           40      8
+                    output data, output tag                      ``pipe_valid[2]``, ``pipe_sop[2]``              576     16
+MBIST engine        address, fail flags                          reset, start, a step's end, or ``run`` low      15      2
+ingress input (8)   data register                                an accepted beat (``in_valid & ready_q``)       512     8
+ingress port (8)    buffer rows                                  the row's write                                 8,192   128
+                    slot headers 0 and 1                         reset or beat 0 into the slot                   64      16
+                    head-of-line timer                           reset, no head, MBIST hold, move, port off      144     8
+                    dispatch slot, plane and tag                 reset or commit                                 80      8
+                    dispatch state                               reset, commit or a dispatch in progress         32      8
+                    bus data                                     a dispatch or a head                            512     8
+                    request register                             a move to it                                    992     8
+plane selection     sequence number and last plane of flow j     reset or a commit to j                          384     64
+transport (8)       data and tag                                 any plane's valid                               552     8
+credit stage (4)    source                                       any credit valid                                96      4
+egress bank input   cell source, slot and sequence               reset or beat 0                                 256     32
+(32)                write address and data                       reset, test or a beat                           2,240   32
+egress port (8)     sequence of entry e                          reset or an arrival into e                      1,024   256
+                    expected sequence of flow f                  reset or the reorder decision for f             256     64
+                    next and current cell                        reset, decision, launch or load                 136     24
+                    response data                                ``resp_valid``                                  1,024   8
+                    read pipeline state                          reset or launch, reset or ``r_open``            184     16
+                    read data                                    ``r_open & d_valid``                            512     8
+                    skid entries                                 reset or the entry's load                       1,152   16
+                    credit return                                the last beat out                               48      8
+configuration       picked request                               a request taken                                 139     1
+                    scratch, enables, limit                      reset or a write to the register                60      4
+                    response                                     ``pick_valid``                                  128     1
+event counter (44)  value                                        reset, clear or a step                          704     44
+MBIST sequencer     drain count, fail maps                       reset, start or a phase's end                   77      2
+top                 plane fail relays and maps                   the plane's done, its relay                     64      8
+egress MBIST        address, fail flags                          reset, start, a step's end, or ``run`` low      38      2
+==================  ===========================================  ==============================================  ======  =====
+
+The groups left on a feedback mux or loaded in every cycle are these (bits from
+the synthesized netlists):
+
+==============================================================  =====  ==========================================================
+group                                                           bits   reason
+==============================================================  =====  ==========================================================
+*top*
+egress output register (``o_data``, ``o_sop``, ``o_last`` and   576    its enable comes from ``out<j>_ready`` behind the 425 ps
+the source fields)                                                     input delay, where release 1.0 had 27 to 41 ps of slack,
+                                                                       less than a gate costs; the group loads in about 90% of
+                                                                       the cycles
+plane selection occupancy counters and reservation slots        768    groups of 2 and 1 bits
+egress ``present`` flags, egress bank beat counters             352    groups of 1 and 3 bits
+crosspoint and egress credit pulses                             512    loaded in every cycle
+egress ``match`` vector, egress bank write flags                576    loaded in every cycle
+ingress head destination and plane counter                      96     loaded in every cycle
+valid flags of the ingress bus, transport and credit stages     96     valid loads in every cycle
+egress MBIST compare registers, bank BIST flags                 128    loaded in every cycle
+local reset copies of the egress banks                          32     loaded in every cycle
+other control and state bits                                    466    under 4 bits, or loaded in every cycle
+TAP registers                                                   158    ``tck`` domain
+*plane*
+output descriptor valid bits (``cell_valid``)                   128    next state in every cycle, an enable would come from
+                                                                       the start decision, the plane's longest path
+output pipeline and credit flags and sources                    136    loaded in every cycle
+bank enables, input ``beat_valid`` and ``beat_sop``             40     loaded in every cycle
+MBIST compare and address copies                                30     loaded in every cycle
+rotation counters, MBIST state                                  20     under 4 bits
+==============================================================  =====  ==========================================================
+
+The top's ungated bits add up to 3,760 and the plane's to 354. The reset
+synchronizer and the synchronizers' stages are among the other bits and stay
+ungated.
+
+Every gate's enable is computed from registered state but two. The plane
+input's enable is ``xin_valid`` at the plane's pin, and the ingress input's is
+``in<i>_valid`` and its registered ready, one gate behind the pin, with 391 ps
+of slack at synthesis against the 425 ps budget.
 
 Modes
 ~~~~~
