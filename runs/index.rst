@@ -438,6 +438,28 @@ sign-off). Hold is at the fast corner.
      - n/a
      - n/a
      - n/a
+   * - 26-clock-gating
+     - 5e9a48a
+     - plane
+     - first gated plane, core cut to 265 rows; whole sign-off fails only its record of release 1.0's figures
+     - +51.7 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     - n/r
+     - 0 (sign-off, 36 windows)
+     - 13,675
+     - 10,070 (die)
+   * - 26-clock-gating
+     - 5e9a48a
+     - slice
+     - first gated slice; SIGNOFF FAIL on clocks (one pin's slew), levels and record, ir open on its tool row; logic power 52.82 mW against 51.7
+     - +40.0 (sign-off)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 586 at the first route, 17 at the end of the stage
+     - 0 (sign-off, 265 windows)
+     - 65,759 (top's own)
+     - 129,321 (die)
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.

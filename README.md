@@ -9,11 +9,68 @@ keeps its crosspoint queues in eight two-port banks written and read in a
 staggered rotation. Eight egress ports put every flow back in sequence and
 return the cells to the PCS. The slice is configured by cells on its own ports
 and tested through an IEEE 1149.1 TAP, with memory BIST of all 64 banks, full
-scan and clock gating. The design is described in doc/specification.rst,
+scan and clock gating of every register group that holds its value. The design is described in doc/specification.rst,
 doc/interface.rst and doc/integration.rst; the review of the plan is
 doc/design_review.rst.
 
 ![The routed slice of commit 7314033, its cells coloured by unit: ingress ports in the strip and hub beside the PCS notch, transport stages and egress ports along the spine, each plane's egress banks in staggered rows with their input registers, configuration, TAP and MBIST in the hub; the notch's pin edges marked in and out (make picture-slice-units)](doc/pictures/slice_units.png)
+
+## Release 1.1 in progress
+
+Main holds the work of release 1.1, which gates the clock of every register
+group that holds its value in some cycles (doc/specification.rst, section Clock
+gating) and fixes three faults of release 1.0's hand-off. The RTL, the flow
+and the project's checks for it are in, and both levels have been laid out and
+signed off once from commit 5e9a48a (run 26). Release 1.0's power by unit is
+in run 24 and the plain hand-off SDC in run 25. Release 1.1 itself is not made:
+it needs a clean run of `make signoff` at one commit and the release runs of
+both levels. Until then the sections Targets, Sign-off status and Exit criteria
+below give release 1.0's figures (commit 7314033), and the layouts that `make`
+builds from main differ from it.
+
+| figure | target | release 1.0 (7314033) | first gated layouts (5e9a48a, run 26) |
+|---|---|---|---|
+| flip-flops behind a clock gate, plane | figure only | 0 of 4,009 | 3,655 (91.2%), 330 gates placed |
+| flip-flops behind a clock gate, top | figure only | 8,192 of 23,362 (35.1%) | 19,602 (83.9%), 1,599 gates placed |
+| flip-flops behind a clock gate, slice with its planes | figure only | 8,192 of 39,398 (20.8%) | 34,222 (86.9%) |
+| logic power at the peak window, TT, plane | 9.38 mW (20% below 11.73) | 11.73 mW | 8.34 mW (-28.9%) |
+| logic power at the peak window, TT, slice without planes and banks | 51.7 mW (20% below 64.6) | 64.6 mW | 52.82 mW (-18.2%, 1.15 mW over) |
+| power at the peak window, TT | figure only | plane 37.81 mW, slice 294.5 mW | plane 34.41 mW, slice 269.2 mW |
+| sign-off, plane | SIGNOFF PASS | SIGNOFF PASS | every check passes but the record of release 1.0's figures |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN (slice:ir) | SIGNOFF FAIL: 26 checks pass; clocks fails on one register's clock slew, levels on the plane's run, record on release 1.0's figures; ir open on its 'tool:' row at 2.20% and 2.24% |
+| plane utilization, routed | 54% (53% to 55% for 1.1) | 54.36% | 54.43% in a core of 265 rows (50.86% in the frozen one) |
+| setup at SS, func and mbist | 0 ps | plane +49.1 ps, slice +19.3 ps | plane +51.7 ps, slice +40.0 ps |
+| hold at FF | 0 ps | plane +10.1 ps, slice +9.2 ps | plane +6.7 ps, slice +9.2 ps |
+| clock slew at the registers, TT | 60 ps, and no worse than 56.9 ps | plane 42.5 ps, slice 56.9 ps | plane 51.5 ps, slice 69.5 ps on 1 of 23,362 pins (fails) |
+| port register spread, the sign-off's figure | 47.05 ps | plane 13.7 ps, slice 34.3 ps | plane 13.0 ps, slice 19.9 ps |
+| global-route overflow where detailed routing starts, slice | 0 | 60 tracks | 17 tracks |
+| scan shift, four-state, floorplan rules, final netlists | pass | pass | pass at both levels |
+| mutants caught by the plane's own bench | 85% at a release | 86.7% | 80.0% (open) |
+
+Open items of release 1.1:
+
+- The slice's logic power is 52.82 mW against 51.7 mW, 18.2% below release
+  1.0's. Its flip-flops fell from 24.9 to 14.5 mW as planned, but its clock
+  tree rose from 9.4 to 10.5 mW with 1,599 gates in it, and the 3,760 ungated
+  flip-flops draw 5.2 mW (run 26). This is the first of up to three attempts
+  at that target.
+- Hold repair put 10,599 buffers into the slice after its tree, against 4,196
+  in release 1.0, though the repair and hold cells draw about what they did
+  (22.9 against 23.9 mW).
+- One register clock pin of the slice read 69.5 ps of slew at TT, on a gate
+  whose registers lay 80 um apart. The flow now also splits a gate by the
+  span of its registers (commit bfc5743), and no slice has been laid out with
+  that change yet.
+- The plane's run fails only its record check, which compares its figures
+  with release 1.0's, and so the slice's levels check fails too. A clean run
+  records the new figures.
+- The plane's own bench catches 24 of the 30 mutants drawn for the gated RTL
+  (80.0%), against 85% at a release. The bench is locked, so no test was added.
+  The one mutant that no bench catches holds a read data gate's enable high,
+  which changes power alone.
+- doc/integration.rst still gives release 1.0's power, clock insertion and
+  skew. Its hand-off SDC section describes the plain SDC that `make handoff`
+  now writes (runs/25-plain-handoff-sdc.rst).
 
 ## Targets
 
@@ -67,10 +124,10 @@ runs/index.rst lists every run.
 
 ## Sign-off status
 
-The plane is signed off. Its whole sign-off and its release run both end
-SIGNOFF PASS.
+At release 1.0 the plane is signed off. Its whole sign-off and its release run
+both end SIGNOFF PASS.
 
-The slice is not signed off. Its whole sign-off ends SIGNOFF OPEN with one open
+At release 1.0 the slice is not signed off. Its whole sign-off ends SIGNOFF OPEN with one open
 row, and its release run ends SIGNOFF FAIL on that row, because a release
 allows no open row. Every check of the project's own passes at both levels.
 The design as a whole is therefore not signed off.
@@ -93,7 +150,9 @@ Other open items:
   left to detailed routing, not zero. Two floorplan fixes moved the peak but
   not the total, and the flow stops above 75 (runs/21-slice-route-overflow.rst).
 - Mutant survivors 1 and 96 at the slice and 90 and 95 at the plane stay
-  listed as weaknesses of the benches (runs/05-function-signoff.rst).
+  listed as weaknesses of the benches (runs/05-function-signoff.rst). The
+  gated RTL draws other mutants. Its survivors are 1, 12, 13, 21 and 93 at the
+  slice and 26 and 91 at the plane (run 26).
 - In release 1.0 rst_n has no port buffer of its own, because its reset bypass
   gate is held as synthesized and port buffering passes it by. The sign-off's
   port buffer check passes because a repair buffer takes all of its loads, and
@@ -101,8 +160,9 @@ Other open items:
   floorplan now inserts a held buffer for rst_n beside its pin, and the
   floorplan check's rule "reset port buffer" requires it (23 rules at the
   slice). The placed slice reads rst_n driving only that buffer, 2.28 um from
-  the pin, and the release 1.0 layout fails the rule. No routed layout or
-  sign-off has yet been run with the buffer.
+  the pin, and the release 1.0 layout fails the rule. The first gated slice
+  (run 26) passed the rule on its final layout and the sign-off's port buffer
+  check.
 - The sign-off's DRC deck checks a draw of 10 um windows on a die of more than
   36 (a fifth, or 36 at least), so 76 of the plane's 112 windows and 1,058 of
   the slice's 1,323 were not checked in these runs.
@@ -205,6 +265,11 @@ level's whole sign-off run (or of a run named by PLANE_POWER_RUN or
 SLICE_POWER_RUN), and `make ir-flat-slice` that of the slice flattened with the
 planes' own cells and supply wiring. `make clock-tree-plane clock-tree-slice`
 give the insertion delay and skew at the slow and fast corners. `make
+clock-gates-plane clock-gates-slice` give the share of flip-flops behind a clock
+gate on the final netlists and fail on a gate outside `clock_gate` or with its
+test enable off `scan_en`, and `make power-units-plane power-units-slice` split
+a sign-off run's logic power by unit and cell class and fail unless it is 20%
+below release 1.0's. `make
 test-figures` shows every script refusing a bad input from tests/cases.
 
 `make unit` runs the development unit benches of tests/unit in Verilator
