@@ -3,6 +3,7 @@ module tap_controller (
   input             trst_n,
   input             tms,
   input             tdi,
+  input             rst_n,
   input             st_running,
   input             st_done,
   input             st_fail,
@@ -47,6 +48,12 @@ module tap_controller (
   reg  [68:0] dr_capture;
   reg  [68:0] dr_shifted;
 
+  reg         core_release1;
+  reg         core_release2;
+  wire        core_reset_seen;
+  reg         abort_hold;
+  wire        abort_quiet;
+  wire        running_quiet;
   wire        running_sync;
   wire        done_sync;
   reg         running_last;
@@ -121,6 +128,19 @@ module tap_controller (
   assign select_ctrl = (ir == IR_MBIST_CTRL);
   assign select_status = (ir == IR_MBIST_STATUS);
 
+  // core reset as tck sees it
+  always @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      core_release1 <= 1'b0;
+      core_release2 <= 1'b0;
+    end else begin
+      core_release1 <= 1'b1;
+      core_release2 <= core_release1;
+    end
+  end
+
+  assign core_reset_seen = !core_release2;
+
   // status from the clk domain
   sync_cell u_sync_running (
     .clk (tck),
@@ -160,17 +180,27 @@ module tap_controller (
   // same clk cycle and its synchronizer may resolve one tck edge after.
   // Running is reported with the same delay, so it reads 0 only once done or
   // aborted is valid.
+  // A TAP reset during a core reset holds the bit at 0 until the synchronizer has
+  // passed on the cleared running. Until that reset, running and its synchronizer
+  // hold power-up values, and a stale 1 would be seen to fall.
+  assign running_quiet = !running_sync && !running_last && !running_fell;
+  assign abort_quiet = abort_hold || (state == RESET && core_reset_seen);
+
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       running_last <= 1'b0;
       running_fell <= 1'b0;
       running_seen <= 1'b0;
+      abort_hold <= 1'b0;
       aborted <= 1'b0;
     end else begin
       running_last <= running_sync;
       running_fell <= running_last && !running_sync;
       running_seen <= running_last;
-      if (running_fell && !done_sync) begin
+      abort_hold <= abort_quiet && (core_reset_seen || !running_quiet);
+      if (abort_quiet) begin
+        aborted <= 1'b0;
+      end else if (running_fell && !done_sync) begin
         aborted <= 1'b1;
       end else if (state_next == RESET && state != RESET) begin
         aborted <= 1'b0;

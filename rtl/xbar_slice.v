@@ -2024,6 +2024,7 @@ module xbar_slice #(
     .trst_n         (trst_n),
     .tms            (tms),
     .tdi            (tdi),
+    .rst_n          (rst_n),
     .st_running     (st_running),
     .st_done        (st_done),
     .st_fail        (st_fail),

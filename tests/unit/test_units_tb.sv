@@ -54,6 +54,7 @@ module test_units_tb;
     .trst_n         (trst_n),
     .tms            (tms),
     .tdi            (tdi),
+    .rst_n          (rst_n),
     .st_running     (st_running),
     .st_done        (st_done),
     .st_fail        (st_fail),
