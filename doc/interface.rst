@@ -87,7 +87,10 @@ Transfers
 ---------
 
 A beat is transferred at a rising edge of ``clk`` at which ``valid`` and
-``ready`` are both high. The source may leave gaps between the beats of a cell.
+``ready`` are both high. It is accepted in the cycle in which both are high,
+which ends at its transfer edge. Only transferred beats are taken. The source
+may leave gaps between the beats of a cell, and it may lower ``valid`` or change
+``sop`` and ``data`` of a beat that has not been transferred.
 ``in<i>_ready`` is a register and does not depend combinationally on
 ``in<i>_valid`` or ``in<i>_sop``. An accepted beat is written to the ingress
 buffer one cycle later, from an input register. ``in<i>_ready`` is high when the
@@ -253,13 +256,14 @@ described under MBIST status below.
 Counters
 ~~~~~~~~
 
-The counters are 16 bits wide and wrap from 16'hFFFF to 0. A read does not
-clear a counter. An event reaches its counter one cycle after it occurs at the
-port, and a commit reaches ``PLANE_CELLS`` two cycles after. A read returns the
-value before the events that reach the counter in the cycle in which it is
-served. A clear and events that reach the counter in the same cycle leave the
-number of those events. A counter has at most one event per cycle, except
-``PLANE_CELLS``, which can have up to eight.
+The counters are 16 bits wide and wrap from 16'hFFFF to 0. A read does not clear
+a counter. An event reaches its counter one cycle after it occurs at the port,
+and a commit reaches ``PLANE_CELLS`` two cycles after. A runt or an extra beat
+occurs as the beat that causes it reaches the buffer, in the cycle after that
+beat is accepted. A read returns the value before the events that reach the
+counter in the cycle in which it is served. A clear and events that reach the
+counter in the same cycle leave the number of those events. A counter has at
+most one event per cycle, except ``PLANE_CELLS``, which can have up to eight.
 
 =========================  ====================================================
 counter                    counts
@@ -275,8 +279,9 @@ counter                    counts
 ``CELLS_OUT[j]``           data cells whose last beat has left ``out<j>``
 =========================  ====================================================
 
-Configuration requests and responses are not counted in ``CELLS_IN``,
-``CELLS_OUT`` or ``PLANE_CELLS``.
+Requests served by the configuration unit and the responses it sends are not
+counted in ``CELLS_IN``, ``CELLS_OUT`` or ``PLANE_CELLS``. A cell of type 4'h2
+that enters an ingress port is a data cell and is counted in all three.
 
 Head-of-line limit
 ~~~~~~~~~~~~~~~~~~
@@ -287,9 +292,12 @@ dispatcher or, for a configuration request, for the request register. It starts
 from 0 for each new head cell. A cell that has waited ``HOL_LIMIT`` + 1 cycles
 is discarded in its next waiting cycle. A cell that can commit or move to the
 request register in a cycle does so, and the discard applies only to a cell
-that cannot. A new ``HOL_LIMIT`` applies to a running timer from its next
-waiting cycle. The timer holds its count while the port is closed for MBIST,
-and no cell is discarded by the limit then.
+that cannot. Because the timer is compared with the limit one cycle ahead of
+the discard, a new ``HOL_LIMIT`` applies to a running timer from the second
+cycle after the execute cycle of its write. The timer and its comparison hold
+while the port is closed for MBIST, and no cell is discarded by the limit then.
+A new limit first seen while the port is closed applies from the second cycle
+after the close.
 
 TAP
 ---

@@ -96,14 +96,16 @@ The complete cell at the head of the buffer is handled as follows:
   and the port is not closed for MBIST.
 
 The head of the buffer and its header fields are registered, so a cell commits
-at the earliest two cycles after its eighth beat is accepted. A commit selects
-the plane, stamps the sequence number, takes one crosspoint credit and reserves
-one egress slot, all in that one cycle. The dispatcher then sends the eight
-beats on consecutive cycles from its dispatch register over the port's
-broadcast bus, which carries data, ``sop`` and the tag to all four planes with
-one valid for each plane. The bus passes a transport register (``u_xport<i>``)
-placed midway between the hub and the planes. Two selections of one port do not
-meet in the pipeline, because a port commits at most one cell per 8 cycles.
+at the earliest two cycles after its eighth beat is accepted. The next complete
+cell is at the head in the cycle after the head cell commits, moves or is
+discarded. A commit selects the plane, stamps the sequence number, takes one
+crosspoint credit and reserves one egress slot, all in that one cycle. The
+dispatcher then sends the eight beats on consecutive cycles from its dispatch
+register over the port's broadcast bus, which carries data, ``sop`` and the tag
+to all four planes with one valid for each plane. The bus passes a transport
+register (``u_xport<i>``) placed midway between the hub and the planes. Two
+selections of one port do not meet in the pipeline, because a port commits at
+most one cell per 8 cycles.
 
 Each flow has a 4-bit sequence number at its ingress port. It starts at 0 and
 advances by one for each committed data cell. Configuration requests take none.
