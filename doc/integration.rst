@@ -185,6 +185,23 @@ The egress assumes that the PCS accepts 64-bit bursts. An egress port offers up
 to one cell per 8 cycles, and ``out<j>_ready`` may be low at any time without
 loss.
 
+Ingress back-pressure
+---------------------
+
+An ingress port can take one cell every 8 cycles, and a lane delivers one every
+10.24 cycles. While ``in<i>_ready`` is low, the PCS must hold the lane's cells.
+Under destinations chosen at random this backlog has no bound.
+
+Random destinations produce, with a probability that is never zero, a run of any
+length in which two or more lanes send to one egress port. Two lanes offer it
+one cell every 5.12 cycles, and it sends at most one every 8 cycles. Once those
+flows have as many cells in flight as their credits allow, the two-cell buffers
+of these ingress ports fill with waiting cells and ``in<i>_ready`` is held low
+between commits. With n lanes in the run, each port then takes about one cell
+every 8n cycles, and the lane's backlog grows with the length of the run. Such a
+wait is far shorter than the ``HOL_LIMIT`` of 1024 cycles set at reset, which
+therefore discards none of these cells.
+
 Reset sequence
 --------------
 

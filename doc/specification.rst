@@ -20,10 +20,12 @@ service of section 3.2.
 The core clock ``clk`` runs at 1.0625 GHz. The constraints use a period of 941
 ps, which is 0.02% shorter than the lane word clock. A lane delivers 50 bits per
 cycle, one cell per 10.24 cycles. The 64-bit paths inside the slice carry one
-cell per 8 cycles, and this speed-up absorbs collisions. The egress assumes that
-the PCS accepts 64-bit bursts, because an egress port drained at exactly the
-lane rate under uniform lane-rate traffic is loaded to 100% and its queue does
-not settle.
+cell per 8 cycles, 1.28 times the lane rate. The speed-up lets the ingress ports
+catch up after a short collision, but a long run of cells from several lanes to
+one egress port holds their ingress ports back (*Cardamom-XBAR integration
+notes*, section Ingress back-pressure). The egress assumes that the PCS accepts
+64-bit bursts, because an egress port drained at exactly the lane rate under
+uniform lane-rate traffic is loaded to 100% and its queue does not settle.
 
 Levels and units
 ----------------
