@@ -4,6 +4,7 @@ module tap_controller (
   input             tms,
   input             tdi,
   input             rst_n,
+  input             test_mode,
   input             st_running,
   input             st_done,
   input             st_fail,
@@ -48,8 +49,7 @@ module tap_controller (
   reg  [68:0] dr_capture;
   reg  [68:0] dr_shifted;
 
-  reg         core_release1;
-  reg         core_release2;
+  wire        core_release;
   wire        core_reset_seen;
   reg         abort_hold;
   wire        abort_quiet;
@@ -129,17 +129,14 @@ module tap_controller (
   assign select_status = (ir == IR_MBIST_STATUS);
 
   // core reset as tck sees it
-  always @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
-      core_release1 <= 1'b0;
-      core_release2 <= 1'b0;
-    end else begin
-      core_release1 <= 1'b1;
-      core_release2 <= core_release1;
-    end
-  end
+  reset_sync u_core_reset (
+    .clk        (tck),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_release)
+  );
 
-  assign core_reset_seen = !core_release2;
+  assign core_reset_seen = !core_release;
 
   // status from the clk domain
   sync_cell u_sync_running (

@@ -72,7 +72,7 @@ reason = "test mode bypasses u_reset_sync, so the tester drives the core reset d
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously and released through the two stages of u_reset_sync, and into tck through the two core release stages of u_tap"
+reason = "asserted asynchronously and released through the two stages of u_reset_sync, and into tck through the two stages of u_tap.u_core_reset"
 
 [[crossing]]
 scheme = "other"

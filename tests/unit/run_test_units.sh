@@ -14,14 +14,14 @@ gate_model=${GATE_MODEL:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/st
 printf '`verilator_config\nlint_off -file "%s"\n' "$gate_model" > "$build/kit.vlt"
 
 verilator --lint-only -Wall --top-module tap_controller \
-  "$root/rtl/tap_controller.v" "$root/rtl/sync_cell.v"
+  "$root/rtl/tap_controller.v" "$root/rtl/sync_cell.v" "$root/rtl/reset_sync.v"
 verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ps/1ps --top-module mbist_sequencer "$build/kit.vlt" \
   "$root/rtl/mbist_sequencer.v" "$root/rtl/sync_cell.v" "$root/rtl/clock_gate.v" "$gate_model"
 
 verilator --binary --timing -j 2 -Wno-SPECIFYIGN --timescale 1ps/1ps \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module test_units_tb --Mdir "$build/obj" -o test_units_tb "$build/kit.vlt" \
-  "$root/rtl/tap_controller.v" "$root/rtl/mbist_sequencer.v" "$root/rtl/sync_cell.v" "$root/rtl/clock_gate.v" \
+  "$root/rtl/tap_controller.v" "$root/rtl/reset_sync.v" "$root/rtl/mbist_sequencer.v" "$root/rtl/sync_cell.v" "$root/rtl/clock_gate.v" \
   "$root/tests/unit/test_units_tb.sv" "$gate_model" > "$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"
   echo "FAIL test_units: build"
