@@ -4,7 +4,6 @@ module tap_controller (
   input             tms,
   input             tdi,
   input             rst_n,
-  input             test_mode,
   input             st_running,
   input             st_done,
   input             st_fail,
@@ -128,11 +127,11 @@ module tap_controller (
   assign select_ctrl = (ir == IR_MBIST_CTRL);
   assign select_status = (ir == IR_MBIST_STATUS);
 
-  // core reset as tck sees it
+  // core reset as tck sees it, never bypassed, since the TAP is not scanned
   reset_sync u_core_reset (
     .clk        (tck),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .test_mode  (1'b0),
     .rst_sync_n (core_release)
   );
 

@@ -2025,7 +2025,6 @@ module xbar_slice #(
     .tms            (tms),
     .tdi            (tdi),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
     .st_running     (st_running),
     .st_done        (st_done),
     .st_fail        (st_fail),

@@ -55,7 +55,6 @@ module test_units_tb;
     .tms            (tms),
     .tdi            (tdi),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
     .st_running     (st_running),
     .st_done        (st_done),
     .st_fail        (st_fail),
