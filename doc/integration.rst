@@ -206,13 +206,14 @@ Reset sequence
 --------------
 
 #. Hold ``test_mode`` and ``scan_en`` low and run ``clk`` and ``tck``.
-#. Assert ``rst_n`` and ``trst_n``. Their order is free. If ``trst_n`` is not
-   driven, five rising edges of ``tck`` with ``tms`` high reset the TAP instead.
+#. Assert ``rst_n`` and ``trst_n``. Their order is free, but both must be low
+   together for a time. If ``trst_n`` is not driven, five rising edges of
+   ``tck`` with ``tms`` high while ``rst_n`` is low reset the TAP instead.
 #. Hold ``rst_n`` low for at least two rising edges of ``clk``. While it is low,
    all ``in<i>_ready`` and ``out<j>_valid`` are 0.
 #. Release ``trst_n`` and ``rst_n``, in either order. The TAP stays in
    Test-Logic-Reset with IDCODE selected until a rising edge of ``tck`` with
-   ``tms`` low.
+   ``tms`` low. Its ``MBIST_STATUS`` reads 0.
 #. At the second rising edge of ``clk`` after ``rst_n`` goes high the core
    leaves reset, and at the third all ``in<i>_ready`` rise. A beat may be
    offered on any ingress port from the first cycle after the reset and is

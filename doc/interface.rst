@@ -385,6 +385,14 @@ writes 1 while the start level is 0. An abort caused by ``trst_n`` is not
 recorded when ``trst_n`` stays low until the synchronized running has fallen,
 about two ``tck`` cycles. The register of the configuration map records it.
 
+The TAP takes its own copy of the core reset through two ``tck`` stages. At
+every rising edge of ``tck`` at which the TAP is in Test-Logic-Reset and that
+copy shows the core reset, from ``rst_n`` falling to the second edge after it
+rises, the sticky bit is cleared, and it stays at 0 until the synchronized
+running and its two delayed copies all read 0. A TAP reset applied together with
+a core reset therefore leaves the bit at 0, whatever state the slice was in
+before.
+
 Outcomes where requests meet
 ----------------------------
 

@@ -533,6 +533,13 @@ spine                                117.18 um tall, the planes on the core's
                                      edges
 ===================================  ==========================================
 
+The TAP changed after that, because a failing test showed its sticky aborted bit
+set after the documented reset sequence with no run started. The running flag
+and its synchronizer hold their power-up values until the core reset, and the
+TAP saw a stale 1 fall. The TAP now takes its own copy of the core reset
+(section Resets) and holds the bit at 0 while a TAP reset meets a core reset.
+Three flip-flops and a few gates are added to the top, and nothing else changes.
+
 Floorplan
 ---------
 
@@ -770,8 +777,9 @@ hub flip-flop to plane pin                     55% of the ``clk`` period
 setup uncertainty, hold uncertainty            28 ps, 8 ps
 =============================================  ===============================
 
-Three signals cross between the clock domains, each through ``sync_cell``. The
-MBIST start level crosses from ``tck`` to ``clk``. The ``running`` and ``done``
+Three signals cross between the clock domains, each through ``sync_cell``, and
+``rst_n`` enters both through ``reset_sync``. The MBIST start level crosses from
+``tck`` to ``clk``. The ``running`` and ``done``
 status bits cross back to ``tck``. The other status bits and the fail maps are
 held stable while ``done`` is high and are taken in ``tck`` once, at the rise of
 the synchronized ``done``.
@@ -910,7 +918,10 @@ Resets
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``, two
 flip-flops with an asynchronous clear. The ``clk`` flip-flops then use the
 synchronized reset synchronously, because the ASAP7 scan flip-flop has no
-asynchronous reset. ``trst_n`` resets the TAP alone, asynchronously.
+asynchronous reset. ``trst_n`` resets the TAP alone, asynchronously. The TAP
+also takes ``rst_n`` into ``tck`` through a ``reset_sync`` of its own
+(``u_tap.u_core_reset``, test mode tied low, since the TAP is not scanned),
+which serves only its sticky aborted bit.
 
 With ``test_mode`` high (shift) the synchronizer is bypassed and ``rst_n``
 drives the core reset directly. The bypass is two gates of its own
@@ -956,7 +967,8 @@ state, including the MBIST start level. The sequencer's copy of the
 synchronized start level and the engines' copies of ``run`` have no reset and
 keep following their inputs, so a level held high through a core reset does
 not start a test. The TAP sets its sticky aborted bit when it sees ``running``
-fall without ``done``. The release of the reset and the rise of
+fall without ``done``, unless it is in Test-Logic-Reset during the core reset
+(*Cardamom-XBAR interface*, section MBIST status). The release of the reset and the rise of
 ``in<i>_ready`` are given in *Cardamom-XBAR interface*, section Transfers.
 
 TAP reset alone
