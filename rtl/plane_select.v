@@ -25,12 +25,36 @@ module plane_select #(
   reg [63:0] eg_return_q;
   // verilator lint_on UNUSEDSIGNAL
 
-  always @(posedge clk) begin
+  // a return register is clocked only around a return
+  wire xp_return_clk;
+  wire eg_return_clk;
+
+  clock_gate u_cg_xp_return (
+    .clk         (clk),
+    .enable      (!rst_n | (|xp_return) | (|xp_return_q)),
+    .test_enable (scan_en),
+    .gated_clk   (xp_return_clk)
+  );
+
+  clock_gate u_cg_eg_return (
+    .clk         (clk),
+    .enable      (!rst_n | (|eg_return) | (|eg_return_q)),
+    .test_enable (scan_en),
+    .gated_clk   (eg_return_clk)
+  );
+
+  always @(posedge xp_return_clk) begin
     if (!rst_n) begin
       xp_return_q <= 32'd0;
-      eg_return_q <= 64'd0;
     end else begin
       xp_return_q <= xp_return;
+    end
+  end
+
+  always @(posedge eg_return_clk) begin
+    if (!rst_n) begin
+      eg_return_q <= 64'd0;
+    end else begin
       eg_return_q <= eg_return;
     end
   end
@@ -136,6 +160,25 @@ module plane_select #(
     end
   endfunction
 
+  // a plane's occupancy and slots change only at a commit or a return for that plane
+  wire [3:0] credit_clk;
+
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : gen_credit_gate
+      wire [8*ESLOTS-1:0] slot_back;
+      for (j = 0; j < 8 * ESLOTS; j = j + 1) begin : gen_back
+        assign slot_back[j] = eg_return_q[((j / ESLOTS) * 4 + p) * 2 + (j % ESLOTS)];
+      end
+
+      clock_gate u_cg_credit (
+        .clk         (clk),
+        .enable      (!rst_n | take | (|xp_return_q[p * 8 +: 8]) | (|slot_back)),
+        .test_enable (scan_en),
+        .gated_clk   (credit_clk[p])
+      );
+    end
+  endgenerate
+
   // crosspoint occupancy
   generate
     for (p = 0; p < 4; p = p + 1) begin : gen_occ_plane
@@ -145,7 +188,7 @@ module plane_select #(
         wire       down;
         assign up = take & pick[p] & dest_hot[j];
         assign down = xp_return_q[p * 8 + j];
-        always @(posedge clk) begin
+        always @(posedge credit_clk[p]) begin
           if (!rst_n) begin
             count <= 2'd0;
           end else if (up & !down) begin
@@ -166,7 +209,7 @@ module plane_select #(
         reg  slot0;
         wire take_here;
         assign take_here = take & pick[p] & dest_hot[j];
-        always @(posedge clk) begin
+        always @(posedge credit_clk[p]) begin
           if (!rst_n) begin
             slot0 <= 1'b0;
           end else if (take_here & !eslot) begin
@@ -178,7 +221,7 @@ module plane_select #(
         assign reserved[(j * 4 + p) * 2] = slot0;
         if (ESLOTS == 2) begin : gen_two
           reg slot1;
-          always @(posedge clk) begin
+          always @(posedge credit_clk[p]) begin
             if (!rst_n) begin
               slot1 <= 1'b0;
             end else if (take_here & eslot) begin
