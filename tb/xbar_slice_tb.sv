@@ -112,11 +112,14 @@ module xbar_slice_tb;
     forever #10 tck = ~tck;
   end
 
-  // both resets assert with a real falling edge
+  // both resets assert with a real falling edge. reset_status applies its own sequence to
+  // the power-up state, so the resets stay high for it
   initial begin : power_on_reset
     #0.1;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    if (!$test$plusargs("test=reset_status")) begin
+      rst_n = 1'b0;
+      trst_n = 1'b0;
+    end
   end
 
   // reporting
@@ -821,6 +824,7 @@ module xbar_slice_tb;
   int           tap_next_job = 1;
   int           tap_done_job = 0;
   logic [3:0]   tap_ir_now = IR_IDCODE;
+  bit           tap_park = 1'b0;
 
   always @(negedge tck) begin : tap_player
     if (tap_steps.size() == 0 && tap_jobs.size() != 0)
@@ -832,7 +836,7 @@ module xbar_slice_tb;
       tdi = tap_current.tdi;
     end else begin
       tap_busy = 1'b0;
-      tms = 1'b0;
+      tms = tap_park;
       tdi = 1'b0;
     end
   end
@@ -1874,6 +1878,131 @@ module xbar_slice_tb;
     mbist_check_start(1'b0);
   endtask
 
+  // reset sequence from the power-up state, then the MBIST status through the TAP
+
+  function automatic real draw_phase();
+    return $urandom_range(50, 950) / 1000.0;
+  endfunction
+
+  // trst_n and rst_n in either order, the second up to two clk cycles after the first,
+  // rst_n low for 2 to 31 rising clk edges, trst_n released within one tck cycle of rst_n
+  // falling. times count from a rising clk edge.
+  task automatic reset_by_trst(input int lead);
+    real period;
+    real first_ns;
+    real second_ns;
+    real rst_fall_ns;
+    real rst_rise_ns;
+    real trst_fall_ns;
+    real trst_rise_ns;
+    real earliest_ns;
+    int rst_edges;
+    bit trst_first;
+
+    period = $floor(period_ns * 1000.0 + 0.5) / 1000.0;
+    trst_first = 1'($urandom_range(0, 1));
+    rst_edges = $urandom_range(2, 31);
+
+    tap_park = 1'b1;
+    if (!tms)
+      @(negedge tck);
+    repeat (lead) @(posedge tck);
+    #(0.5 + $urandom_range(0, 70) / 10.0);
+    @(posedge clk);
+
+    first_ns = draw_phase() * period;
+    second_ns = first_ns + 2.0 * period * $urandom_range(0, 1000) / 1000.0;
+    if (trst_first) begin
+      trst_fall_ns = first_ns;
+      rst_fall_ns = second_ns;
+    end else
+      rst_fall_ns = first_ns;
+
+    // rst_n is never asserted right at a clk edge, so that the count of edges is exact
+    if (rst_fall_ns / period - $floor(rst_fall_ns / period) < 0.02 ||
+        rst_fall_ns / period - $floor(rst_fall_ns / period) > 0.98)
+      rst_fall_ns += 0.04 * period;
+    rst_rise_ns = ($floor(rst_fall_ns / period) + rst_edges + draw_phase()) * period;
+    if (!trst_first)
+      trst_fall_ns = second_ns < rst_rise_ns - 0.1 ? second_ns : rst_rise_ns - 0.1;
+
+    // trst_n stays low for 1 ns at least, so that it covers the check of tdo after a tck edge
+    earliest_ns = trst_fall_ns + 1.0 > rst_fall_ns + 0.1 ? trst_fall_ns + 1.0 : rst_fall_ns + 0.1;
+    trst_rise_ns = earliest_ns + (rst_fall_ns + 20.0 - earliest_ns) * $urandom_range(0, 1000) / 1000.0;
+
+    note($sformatf("reset by trst_n: %s first, rst_n low for %0d clk edges, trst_n %0.2f ns and rst_n %0.2f ns after rst_n fell",
+                   trst_first ? "trst_n" : "rst_n", rst_edges, trst_rise_ns - rst_fall_ns, rst_rise_ns - rst_fall_ns));
+    fork
+      #(rst_fall_ns) rst_n = 1'b0;
+      #(trst_fall_ns) trst_n = 1'b0;
+      #(trst_rise_ns) trst_n = 1'b1;
+      #(rst_rise_ns) rst_n = 1'b1;
+    join
+
+    tap_park = 1'b0;
+    tap_ir_now = IR_IDCODE;
+    tap_idle(1);
+  endtask
+
+  // tms high from the start, rst_n low across six rising tck edges, then Run-Test/Idle
+  task automatic reset_by_tms(input int lead);
+    tap_park = 1'b1;
+    if (!tms)
+      @(negedge tck);
+    repeat (lead) @(posedge tck);
+    #(0.55 + $urandom_range(0, 180) / 10.0);
+    note($sformatf("reset by tms: rst_n low from %0d rising tck edges after tms went high", lead));
+    rst_n = 1'b0;
+    repeat (6) @(posedge tck);
+    #(0.5 + $urandom_range(0, 180) / 10.0);
+    rst_n = 1'b1;
+
+    tap_park = 1'b0;
+    tap_ir_now = IR_IDCODE;
+    tap_idle(1);
+  endtask
+
+  // no run has started, so all 69 bits and the register read 0
+  task automatic check_idle_status(input string method);
+    logic [68:0] status;
+    logic [31:0] value;
+    mbist_status(status);
+    note($sformatf("TAP MBIST status after the reset by %s: %s", method, status_text(status)));
+    if (status !== '0)
+      fail($sformatf("TAP MBIST status after the reset by %s: %s", method, status_text(status)));
+    cfg_read(0, REG_MBIST_STATUS, value);
+    if (value !== 32'd0)
+      fail($sformatf("MBIST_STATUS %h after the reset by %s", value, method));
+  endtask
+
+  // only the first sequence meets the power-up values. the second starts from the reset
+  // state that the first one left, so it checks the sequence alone, and the seed (or
+  // +power_up=trst or +power_up=tms) picks which of the two runs from power-up.
+  task automatic test_reset_status();
+    string power_up;
+    bit tms_first;
+
+    // rst_n is high from power-up, which the release check must not take for a release
+    last_rst_n = 1'b1;
+    if ($value$plusargs("power_up=%s", power_up))
+      tms_first = power_up == "tms";
+    else
+      tms_first = 1'($urandom_range(0, 1));
+
+    if (tms_first)
+      reset_by_tms($urandom_range(0, 3));
+    else
+      reset_by_trst($urandom_range(0, 2));
+    checks_on = 1'b1;
+    check_idle_status(tms_first ? "tms from power-up" : "trst_n from power-up");
+
+    if (tms_first)
+      reset_by_trst($urandom_range(1, 3));
+    else
+      reset_by_tms($urandom_range(5, 8));
+    check_idle_status(tms_first ? "trst_n" : "tms");
+  endtask
+
   // MBIST through the TAP with traffic around it
 
   // cells committed before the ports closed and delivered during the drain, and cells that waited out the test
@@ -2327,7 +2456,8 @@ module xbar_slice_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
-    start_bench();
+    if (test_name != "reset_status")
+      start_bench();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2341,6 +2471,7 @@ module xbar_slice_tb;
       "framing": test_framing();
       "planes_off": test_planes_off();
       "egress_stall": test_egress_stall();
+      "reset_status": test_reset_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
