@@ -67,7 +67,8 @@
       "+test=mbist_reset",
       "+test=framing",
       "+test=planes_off",
-      "+test=egress_stall"
+      "+test=egress_stall",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/specification.rst",
