@@ -60,15 +60,14 @@
       "+test=latency",
       "+test=config",
       "+test=reset_core",
-      "+test=reset_tap",
+      "+test=reset_tap +power_up_status",
       "+test=mbist",
       "+test=mbist_fault +ram_fault=uplane2ubank5",
       "+test=mbist_stall",
       "+test=mbist_reset",
       "+test=framing",
       "+test=planes_off",
-      "+test=egress_stall",
-      "+test=reset_status"
+      "+test=egress_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,7 +116,7 @@ module xbar_slice_tb;
   // the power-up state, so the resets stay high for it
   initial begin : power_on_reset
     #0.1;
-    if (!$test$plusargs("test=reset_status")) begin
+    if (!$test$plusargs("test=reset_status") && !$test$plusargs("power_up_status")) begin
       rst_n = 1'b0;
       trst_n = 1'b0;
     end
@@ -2456,7 +2456,11 @@ module xbar_slice_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
-    if (test_name != "reset_status")
+    // +power_up_status starts a run with the reset sequences of reset_status instead of the
+    // bench's own reset, since the sign-off takes twelve runs at most
+    if (test_name == "reset_status" || $test$plusargs("power_up_status"))
+      test_reset_status();
+    else
       start_bench();
     case (test_name)
       "workload": test_workload();
@@ -2471,7 +2475,7 @@ module xbar_slice_tb;
       "framing": test_framing();
       "planes_off": test_planes_off();
       "egress_stall": test_egress_stall();
-      "reset_status": test_reset_status();
+      "reset_status": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
