@@ -26,8 +26,16 @@ module plane_select #(
   // verilator lint_on UNUSEDSIGNAL
 
   // a return register is clocked only around a return
-  wire xp_return_clk;
-  wire eg_return_clk;
+  wire        xp_return_clk;
+  wire        eg_return_clk;
+  wire [63:0] eg_slot_used;
+
+  genvar b;
+  generate
+    for (b = 0; b < 64; b = b + 1) begin : gen_slot_used
+      assign eg_slot_used[b] = (ESLOTS == 2) || (b % 2 == 0);
+    end
+  endgenerate
 
   clock_gate u_cg_xp_return (
     .clk         (clk),
@@ -38,7 +46,7 @@ module plane_select #(
 
   clock_gate u_cg_eg_return (
     .clk         (clk),
-    .enable      (!rst_n | (|eg_return) | (|eg_return_q)),
+    .enable      (!rst_n | (|(eg_return & eg_slot_used)) | (|(eg_return_q & eg_slot_used))),
     .test_enable (scan_en),
     .gated_clk   (eg_return_clk)
   );
