@@ -793,7 +793,9 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every register group of four bits or more whose load condition is not constant
-1 is clocked through a clock gate enabled by that condition. The gates are
+1 is clocked through a clock gate enabled by that condition. Smaller groups
+that change only at a rare event share one gate, enabled by any of their
+conditions (the plane selection's credit state). The gates are
 written in the RTL, one ``clock_gate`` for each enable, and synthesis infers
 none. Their test enable is ``scan_en``, so that shift clocks every flip-flop and
 capture exercises the functional enables. The gates of the memories' clock pins
@@ -807,8 +809,8 @@ control output is unknown after reset. The layout clones each gate by load
 (section Clocking and timing).
 
 In the synthesized netlists, 3,655 of the plane's 4,009 flip-flops (91.2%) stand
-behind 218 register gates, and 19,602 of the top's 23,362 (83.9%) behind 794.
-With the planes, 34,222 of the slice's 39,398 flip-flops (86.9%) are gated. The
+behind 218 register gates, and 20,882 of the top's 23,365 (89.4%) behind 842.
+With the planes, 35,502 of the slice's 39,401 flip-flops (90.1%) are gated. The
 plane has 16 memory gates and the top 64 besides. The gated groups are the
 following (bits over all copies of a unit):
 
@@ -836,6 +838,8 @@ ingress port (8)    buffer rows                                  the row's write
                     bus data                                     a dispatch or a head                            512     8
                     request register                             a move to it                                    992     8
 plane selection     sequence number and last plane of flow j     reset or a commit to j                          384     64
+                    occupancy and slot reservations of plane p   reset, a commit, or a credit returned for p     768     32
+                    crosspoint and egress credit returns         reset, or a return arriving or held             512     16
 transport (8)       data and tag                                 any plane's valid                               552     8
 credit stage (4)    source                                       any credit valid                                96      4
 egress bank input   cell source, slot and sequence               reset or beat 0                                 256     32
@@ -868,16 +872,14 @@ egress output register (``o_data``, ``o_sop``, ``o_last`` and   576    its enabl
 the source fields)                                                     input delay, where release 1.0 had 27 to 41 ps of slack,
                                                                        less than a gate costs; the group loads in about 90% of
                                                                        the cycles
-plane selection occupancy counters and reservation slots        768    groups of 2 and 1 bits
 egress ``present`` flags, egress bank beat counters             352    groups of 1 and 3 bits
-crosspoint and egress credit pulses                             512    loaded in every cycle
 egress ``match`` vector, egress bank write flags                576    loaded in every cycle
 ingress head destination and plane counter                      96     loaded in every cycle
 valid flags of the ingress bus, transport and credit stages     96     valid loads in every cycle
 egress MBIST compare registers, bank BIST flags                 128    loaded in every cycle
 local reset copies of the egress banks                          32     loaded in every cycle
 other control and state bits                                    466    under 4 bits, or loaded in every cycle
-TAP registers                                                   158    ``tck`` domain
+TAP registers                                                   161    ``tck`` domain
 *plane*
 output descriptor valid bits (``cell_valid``)                   128    next state in every cycle, an enable would come from
                                                                        the start decision, the plane's longest path
@@ -887,7 +889,7 @@ MBIST compare and address copies                                30     loaded in
 rotation counters, MBIST state                                  20     under 4 bits
 ==============================================================  =====  ==========================================================
 
-The top's ungated bits add up to 3,760 and the plane's to 354. The reset
+The top's ungated bits add up to 2,483 and the plane's to 354. The reset
 synchronizer and the synchronizers' stages are among the other bits and stay
 ungated.
 
