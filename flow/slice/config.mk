@@ -75,7 +75,7 @@ export BUMPS = $(LEVEL_DIR)/bumps.csv
 export IR_MACRO_POWER = fakeregfile_64x64 1.2 xbar_plane 74.3
 
 # placement
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -166,3 +166,8 @@ for {set lane 0} {[llength [insts_matching "u_egress$lane.o_*"]] > 0} {incr lane
   fence egress${lane}_output [concat [insts_matching "u_egress$lane.o_*"] [insts_matching "u_egress$lane.ret_*"]] \
     [list [list $x0 [expr {$core_notch_y - $depth}] $x1 $core_notch_y]]
 }
+
+# a site of padding on each side of the ports' cells, which crowd the hub's west edge
+set port_cells [get_cells {u_ingress* u_egress*}]
+set_placement_padding -instances $port_cells -left 1 -right 1
+puts "port padding on [llength $port_cells] cells"
