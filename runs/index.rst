@@ -460,6 +460,28 @@ sign-off). Hold is at the fast corner.
      - 0 (sign-off, 265 windows)
      - 65,759 (top's own)
      - 129,321 (die)
+   * - 27-reset-status-and-credit-gating
+     - 016ec5b
+     - plane
+     - clean run from a fresh clone; SIGNOFF PASS, figures recorded; scan enable tree rule fails (43 loads)
+     - +72.9 (sign-off)
+     - 0
+     - +10.3 (sign-off, FF)
+     - n/r
+     - 0 (sign-off)
+     - 13,675
+     - 10,070 (die)
+   * - 27-reset-status-and-credit-gating
+     - 016ec5b
+     - slice
+     - mended TAP, credit gating, hub spread; clean run SIGNOFF OPEN on the ir tool row, figures recorded; logic power 52.40 mW against 51.7, scan enable tree rule (76 loads) and flat shift hold (-1.7 ps) fail
+     - +47.6 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF, shift)
+     - 1,629 at the first route, 34 at the end of the stage
+     - 0 (sign-off)
+     - 66,287 (top's own)
+     - 129,321 (die)
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.
