@@ -13,57 +13,63 @@ scan and clock gating of every register group that holds its value. The design i
 doc/interface.rst and doc/integration.rst; the review of the plan is
 doc/design_review.rst.
 
-![The routed slice of commit 7314033, its cells coloured by unit: ingress ports in the strip and hub beside the PCS notch, transport stages and egress ports along the spine, each plane's egress banks in staggered rows with their input registers, configuration, TAP and MBIST in the hub; the notch's pin edges marked in and out (make picture-slice-units)](doc/pictures/slice_units.png)
+![The routed slice of commit 016ec5b, its cells coloured by unit: ingress ports in the strip and hub beside the PCS notch, transport stages and egress ports along the spine, each plane's egress banks in staggered rows with their input registers, configuration, TAP and MBIST in the hub; the notch's pin edges marked in and out (make picture-slice-units)](doc/pictures/slice_units.png)
 
 ## Release 1.1 in progress
 
 Main holds the work of release 1.1, which gates the clock of every register
 group that holds its value in some cycles (doc/specification.rst, section Clock
-gating) and fixes three faults of release 1.0's hand-off. The RTL, the flow
-and the project's checks for it are in, and both levels have been laid out and
-signed off once from commit 5e9a48a (run 26). Release 1.0's power by unit is
-in run 24 and the plain hand-off SDC in run 25. Release 1.1 itself is not made:
-it needs a clean run of `make signoff` at one commit and the release runs of
-both levels. Until then the sections Targets, Sign-off status and Exit criteria
-below give release 1.0's figures (commit 7314033), and the layouts that `make`
-builds from main differ from it.
+gating) and fixes three faults of release 1.0's hand-off. Since the first gated
+layouts (run 26) the TAP's sticky aborted bit no longer reads 1 after the
+documented reset sequence, the plane selection's credit state is gated, and the
+slice's hub is placed at a lower density. `make signoff` ran on commit 016ec5b
+in a fresh clone with an empty build folder, and its runs recorded their
+figures in runs/signoff.csv (runs/27-reset-status-and-credit-gating.rst).
+Release 1.1 itself is not made: the slice misses its logic power target, two of
+the project's own checks fail, and no release run was made. The sections
+Targets, Sign-off status and Exit criteria below give release 1.0's figures
+(commit 7314033).
 
-| figure | target | release 1.0 (7314033) | first gated layouts (5e9a48a, run 26) |
+| figure | target | release 1.0 (7314033) | clean run of 016ec5b (run 27) |
 |---|---|---|---|
-| flip-flops behind a clock gate, plane | figure only | 0 of 4,009 | 3,655 (91.2%), 330 gates placed |
-| flip-flops behind a clock gate, top | figure only | 8,192 of 23,362 (35.1%) | 19,602 (83.9%), 1,599 gates placed |
-| flip-flops behind a clock gate, slice with its planes | figure only | 8,192 of 39,398 (20.8%) | 34,222 (86.9%) |
-| logic power at the peak window, TT, plane | 9.38 mW (20% below 11.73) | 11.73 mW | 8.34 mW (-28.9%) |
-| logic power at the peak window, TT, slice without planes and banks | 51.7 mW (20% below 64.6) | 64.6 mW | 52.82 mW (-18.2%, 1.15 mW over) |
-| power at the peak window, TT | figure only | plane 37.81 mW, slice 294.5 mW | plane 34.41 mW, slice 269.2 mW |
-| sign-off, plane | SIGNOFF PASS | SIGNOFF PASS | every check passes but the record of release 1.0's figures |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN (slice:ir) | SIGNOFF FAIL: 26 checks pass; clocks fails on one register's clock slew, levels on the plane's run, record on release 1.0's figures; ir open on its 'tool:' row at 2.20% and 2.24% |
-| plane utilization, routed | 54% (53% to 55% for 1.1) | 54.36% | 54.43% in a core of 265 rows (50.86% in the frozen one) |
-| setup at SS, func and mbist | 0 ps | plane +49.1 ps, slice +19.3 ps | plane +51.7 ps, slice +40.0 ps |
-| hold at FF | 0 ps | plane +10.1 ps, slice +9.2 ps | plane +6.7 ps, slice +9.2 ps |
-| clock slew at the registers, TT | 60 ps, and no worse than 56.9 ps | plane 42.5 ps, slice 56.9 ps | plane 51.5 ps, slice 69.5 ps on 1 of 23,362 pins (fails) |
-| port register spread, the sign-off's figure | 47.05 ps | plane 13.7 ps, slice 34.3 ps | plane 13.0 ps, slice 19.9 ps |
-| global-route overflow where detailed routing starts, slice | 0 | 60 tracks | 17 tracks |
-| scan shift, four-state, floorplan rules, final netlists | pass | pass | pass at both levels |
+| sign-off, plane | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN (slice:ir) | SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row at 2.19% and 2.23% |
+| flip-flops behind a clock gate, plane | figure only | 0 of 4,009 | 3,655 (91.2%), 353 gates placed |
+| flip-flops behind a clock gate, top | figure only | 8,192 of 23,362 (35.1%) | 20,882 of 23,365 (89.4%), 2,003 gates placed |
+| flip-flops behind a clock gate, slice with its planes | figure only | 8,192 of 39,398 (20.8%) | 35,502 of 39,401 (90.1%) |
+| logic power at the peak window, TT, plane | 9.38 mW (20% below 11.73) | 11.73 mW | 8.13 mW (-30.7%) |
+| logic power at the peak window, TT, slice without planes and banks | 51.7 mW (20% below 64.6) | 64.6 mW | 52.40 mW (-18.9%, 0.74 mW over, fails) |
+| power at the peak window, TT | figure only | plane 37.81 mW, slice 294.5 mW | plane 34.20 mW, slice 267.93 mW |
+| plane utilization, routed | 54% (53% to 55% for 1.1) | 54.36% | 53.71% |
+| setup at SS, func and mbist | 0 ps | plane +49.1 ps, slice +19.3 ps | plane +72.9 ps, slice +47.6 ps |
+| hold at FF | 0 ps | plane +10.1 ps, slice +9.2 ps | plane +10.3 ps, slice +7.1 ps (shift) |
+| clock slew at the registers, TT | 60 ps, and no worse than 56.9 ps | plane 42.5 ps, slice 56.9 ps | plane 37.5 ps, slice 44.2 ps |
+| port register spread, the sign-off's figure | 47.05 ps | plane 13.7 ps, slice 34.3 ps | plane 19.2 ps, slice 18.4 ps |
+| global-route overflow where detailed routing starts, slice | 0 | 60 tracks | 34 tracks |
+| flat timing, every mode and corner | 0 ps slack | pass at both levels | plane passes; slice fails by 1.7 ps of hold on one scan input in shift at FF |
+| floorplan and scan rules, final layouts | every rule | pass at both levels | each level fails "scan enable tree" (43 and 76 loads on a tree net, against 32) |
+| scan shift, four-state, final netlists | pass | pass | pass at both levels |
 | mutants caught by the plane's own bench | 85% at a release | 86.7% | 80.0% (open) |
 
 Open items of release 1.1:
 
-- The slice's logic power is 52.82 mW against 51.7 mW, 18.2% below release
-  1.0's. Its flip-flops fell from 24.9 to 14.5 mW as planned, but its clock
-  tree rose from 9.4 to 10.5 mW with 1,599 gates in it, and the 3,760 ungated
-  flip-flops draw 5.2 mW (run 26). This is the first of up to three attempts
-  at that target.
-- Hold repair put 10,599 buffers into the slice after its tree, against 4,196
-  in release 1.0, though the repair and hold cells draw about what they did
-  (22.9 against 23.9 mW).
-- One register clock pin of the slice read 69.5 ps of slew at TT, on a gate
-  whose registers lay 80 um apart. The flow now also splits a gate by the
-  span of its registers (commit bfc5743), and no slice has been laid out with
-  that change yet.
-- The plane's run fails only its record check, which compares its figures
-  with release 1.0's, and so the slice's levels check fails too. A clean run
-  records the new figures.
+- The slice's logic power is 52.40 mW against 51.7 mW. The credit gating took
+  the plane selection from 1.84 to 0.50 mW, but the span limit of the gate
+  cloning, first laid out in this run, took the clock tree from 10.46 to
+  12.12 mW with 2,003 gates (run 27). This was the second of up to three
+  attempts at that target.
+- Timing repair after the clock tree removes scan enable tree buffers (plane)
+  and hangs the clock gates' test enables on the tree's nets (slice), so the
+  floorplan check's rule "scan enable tree" fails at both levels. Holding the
+  tree before the clock tree keeps it, but the same placement then ended global
+  routing over the detailed routing bar (93 tracks), so it is not in the flow.
+- The slice's flat timing misses hold by 1.7 ps on `u_ingress2.fill_slot`'s
+  scan input in shift at FF. The sign-off timed that mode at +7.1 ps with the
+  planes' timing views.
+- Global routing of the slice ends its stage anywhere from 17 to 512 tracks over
+  the capacity left to detailed routing as the netlist changes a little. The
+  placement change of commit 016ec5b takes this netlist to 34, but not every
+  netlist under the bar of 75 (run 27).
 - The plane's own bench catches 24 of the 30 mutants drawn for the gated RTL
   (80.0%), against 85% at a release. The bench is locked, so no test was added.
   The one mutant that no bench catches holds a read data gate's enable high,
@@ -81,7 +87,8 @@ then the project's own checks on the final layouts and netlists
 (runs/22-clean-signoff.rst). The placed slack was read from the same build
 after the run. The release runs of both levels on the same commit, rebuilt
 again from a fresh clone, gave the same figures (runs/23-release.rst).
-runs/signoff.csv holds the figures that the sign-off recorded, and
+runs/signoff.csv holds the figures that the last clean run recorded, now those
+of commit 016ec5b (run 27); release 1.0's are in the file as of commit 7314033.
 runs/index.rst lists every run.
 
 | target | limit | measured | check |
@@ -151,8 +158,8 @@ Other open items:
   not the total, and the flow stops above 75 (runs/21-slice-route-overflow.rst).
 - Mutant survivors 1 and 96 at the slice and 90 and 95 at the plane stay
   listed as weaknesses of the benches (runs/05-function-signoff.rst). The
-  gated RTL draws other mutants. Its survivors are 1, 12, 13, 21 and 93 at the
-  slice and 26 and 91 at the plane (run 26).
+  gated RTL draws other mutants. Its survivors are 1, 12, 21 and 93 at the
+  slice and 26 and 91 at the plane (run 27).
 - In release 1.0 rst_n has no port buffer of its own, because its reset bypass
   gate is held as synthesized and port buffering passes it by. The sign-off's
   port buffer check passes because a repair buffer takes all of its loads, and
@@ -194,7 +201,10 @@ config, reset_core, reset_tap, mbist, mbist_fault (with ram_fault=uplane2ubank5)
 mbist_stall, mbist_reset, framing, planes_off and egress_stall, and each passes
 from three random register start states and from all ones. The MBIST and TAP
 runs among them (mbist, mbist_fault, mbist_stall, mbist_reset, reset_tap) drive
-the tests through the TAP pins. The project's scan shift (`make scan-shift-plane
+the tests through the TAP pins. On main the reset_tap run starts with the
+reset sequences of the test reset_status from the power-up state, by `trst_n`
+and by `tms` alone, and reads MBIST_STATUS after each (`+power_up_status`),
+because the sign-off takes twelve runs at most. The project's scan shift (`make scan-shift-plane
 scan-shift-slice`) shifts a known stream through every chain of the final
 netlists and checks each bit that comes out.
 
