@@ -237,8 +237,10 @@ and equivalence proof, and the early constraint run of both levels.
 off. It runs the plane's whole sign-off and then the slice's, each recorded in
 runs/signoff.csv with its reports in build/signoff/plane and
 build/signoff/slice, and then the project's own checks on the final layouts
-and netlists, which fail the target when one fails or cannot run. It took
-about two hours on 8 cores.
+and netlists, which fail the target when one fails or cannot run. On commit
+016ec5b it took 69 minutes on 8 cores to the end of the slice's sign-off and
+stopped at the first failing check of the project's own, and `make -k` ran the
+rest in 11 minutes (run 27).
 
 `make -j` is safe. Syntheses and layout stages run one at a time in a build
 whatever the jobs, each with its 8 threads, and `make -j8 synth-plane
