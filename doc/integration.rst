@@ -222,8 +222,9 @@ Reset sequence
 
 A read of register 0x00 through a configuration request then returns
 32'h43425801. Either reset can be applied alone at any time. A core reset alone
-loses all cells in the slice and leaves the TAP as it was, and a TAP reset alone
-leaves traffic untouched (*Cardamom-XBAR specification*, section Resets).
+loses all cells in the slice and leaves the TAP as it was, except that a TAP in
+Test-Logic-Reset clears its sticky aborted bit. A TAP reset alone leaves traffic
+untouched (*Cardamom-XBAR specification*, section Resets).
 
 MBIST through the TAP
 ---------------------

@@ -965,13 +965,14 @@ reset values:
   no longer closed and all ``clk`` side status is 0, aborted included.
 
 The SRAM contents are kept, but no state refers to them. The TAP keeps its
-state, including the MBIST start level. The sequencer's copy of the
-synchronized start level and the engines' copies of ``run`` have no reset and
-keep following their inputs, so a level held high through a core reset does
-not start a test. The TAP sets its sticky aborted bit when it sees ``running``
-fall without ``done``, unless it is in Test-Logic-Reset during the core reset
-(*Cardamom-XBAR interface*, section MBIST status). The release of the reset and the rise of
-``in<i>_ready`` are given in *Cardamom-XBAR interface*, section Transfers.
+state, including the MBIST start level, except that in Test-Logic-Reset it
+clears its sticky aborted bit (*Cardamom-XBAR interface*, section MBIST
+status). The sequencer's copy of the synchronized start level and the engines'
+copies of ``run`` have no reset and keep following their inputs, so a level
+held high through a core reset does not start a test. The TAP sets its sticky
+aborted bit when it sees ``running`` fall without ``done``, unless it is in
+Test-Logic-Reset during the core reset. The release of the reset and the rise
+of ``in<i>_ready`` are given in *Cardamom-XBAR interface*, section Transfers.
 
 TAP reset alone
 ~~~~~~~~~~~~~~~
