@@ -269,7 +269,11 @@ clock-tree-slice: spef-slice
 	  $(call slice_corner_libs,FF) $(BUILD)/plane/views/xbar_plane_ff.lib,xbar_plane $(BUILD)/plane/views/xbar_plane_ff.lib)
 
 # flat setup and hold of every mode at the slow and fast corners, each plane by its own netlist and
-# parasitics below its instance; the runs go side by side
+# parasitics below its instance; the runs go side by side. The clock gates are read as sign-off reads
+# them (scripts/icg_liberty.py), so that shift mode times the registers behind gates held open by
+# scan_en, and the ports take the hand-off's plain SDC of the mode and corner: its port delays are
+# numbers counted from the level's own registers, as in sign-off, where the flat netlist's mean
+# clock arrival would take in the planes' registers as well.
 MODES = func shift mbist
 PLANES = u_plane0 u_plane1 u_plane2 u_plane3
 FLAT_DIR ?= flat_timing
@@ -281,7 +285,8 @@ define flat_timing
 	@for mode in $(MODES); do echo $$mode SS slow; echo $$mode FF fast; done | \
 	xargs -P $(FIGURE_THREADS) -L 1 sh -c 'FLAT_MODE=$$0 FLAT_CORNER=$$2 \
 	  FLAT_LIBS="$$([ $$1 = SS ] && echo "$(6)" || echo "$(7)")" FLAT_NETLISTS="$(3)" FLAT_TOP=$(2) \
-	  FLAT_SPEF=$(4) FLAT_BLOCK_SPEF="$(5)" FLAT_SDC="constraints/$(1)_drivers.sdc constraints/$(1).sdc" \
+	  FLAT_SPEF=$(4) FLAT_BLOCK_SPEF="$(5)" \
+	  FLAT_SDC=$(BUILD)/$(1)/handoff_sdc/xbar_$(1)_$$0_$$(echo $$1 | tr A-Z a-z).sdc \
 	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/$(1)/$(FLAT_DIR)/$$0-$$2.txt 2>&1'; \
 	status=$$?; \
 	for mode in $(MODES); do for corner in slow fast; do \
@@ -292,12 +297,13 @@ define flat_timing
 endef
 
 .PHONY: flat-timing-plane flat-timing-slice
-flat-timing-plane: spef-plane
-	$(call flat_timing,plane,xbar_plane,$(PLANE_NETLIST),$(PLANE_SPEF),,$(call plane_corner_libs,SS),$(call plane_corner_libs,FF))
+flat-timing-plane: spef-plane handoff-sdc-plane gate-liberty
+	$(call flat_timing,plane,xbar_plane,$(PLANE_NETLIST),$(PLANE_SPEF),,$(call gate_libs,$(call plane_corner_libs,SS)),\
+	  $(call gate_libs,$(call plane_corner_libs,FF)))
 
-flat-timing-slice: spef-plane spef-slice
+flat-timing-slice: spef-plane spef-slice handoff-sdc-slice gate-liberty
 	$(call flat_timing,slice,xbar_slice,$(SLICE_FINAL)/xbar_slice.v $(PLANE_NETLIST),$(SLICE_SPEF),\
-	  $(foreach plane,$(PLANES),$(plane) $(PLANE_SPEF)),$(call flat_libs,SS),$(call flat_libs,FF))
+	  $(foreach plane,$(PLANES),$(plane) $(PLANE_SPEF)),$(call gate_libs,$(call flat_libs,SS)),$(call gate_libs,$(call flat_libs,FF)))
 
 # flip-flops behind a clock gate, with every gate inside clock_gate and its test enable on scan_en
 SLICE_NETLIST ?= $(SLICE_FINAL)/xbar_slice.v

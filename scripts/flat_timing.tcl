@@ -40,9 +40,7 @@ foreach line [split $annotation \n] {
   }
 }
 
-set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
-set ::sdc_mode $::env(FLAT_MODE)
-set ::clock_tree_built 1
+# the plain SDC of the mode and corner, with numbers for the port delays
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
