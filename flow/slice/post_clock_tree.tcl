@@ -342,6 +342,7 @@ estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 repair_timing_helper
 detailed_placement
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
 check_placement -verbose
 estimate_parasitics -placement
 
