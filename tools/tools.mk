@@ -140,7 +140,7 @@ PLANE_FINAL = $(BUILD)/plane/final
 
 .PHONY: cts-plane route-plane final-plane
 cts-plane: place-plane
-	$(call flow_stage,plane,4_1_cts,$(BUILD)/plane/stamps/3_5_place_dp,$(SCRIPTS)/cts.tcl $(FLOW)/plane/pre_clock_tree.tcl $(FLOW)/clock_gate_clone.tcl $(FLOW)/plane/post_clock_tree.tcl $(call sdc_files,plane),PRE_CTS_TCL POST_CTS_TCL CLOCK_TREE_SDC CLOCK_WIRE_LAYER BANK_CHANNEL BANK_CLOCK_GATE BANK_CLOCK_GATE_MASTER CTS_ARGS SKIP_CTS_REPAIR_TIMING $(REPAIR_SETTINGS),$(PLANE_SDC),do-4_cts)
+	$(call flow_stage,plane,4_1_cts,$(BUILD)/plane/stamps/3_5_place_dp,$(SCRIPTS)/cts.tcl $(FLOW)/plane/pre_clock_tree.tcl $(FLOW)/clock_gate_clone.tcl $(FLOW)/plane/post_clock_tree.tcl $(FLOW)/scan_enable_tree.tcl $(call sdc_files,plane),PRE_CTS_TCL POST_CTS_TCL CLOCK_TREE_SDC CLOCK_WIRE_LAYER BANK_CHANNEL BANK_CLOCK_GATE BANK_CLOCK_GATE_MASTER CTS_ARGS SKIP_CTS_REPAIR_TIMING $(REPAIR_SETTINGS),$(PLANE_SDC),do-4_cts)
 
 route-plane: cts-plane
 	$(call flow_stage,plane,5_1_grt,$(BUILD)/plane/stamps/4_1_cts,$(SCRIPTS)/global_route.tcl $(FLOW)/plane/global_route.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(PLANE_SDC))
@@ -159,7 +159,7 @@ SLICE_FINAL = $(BUILD)/slice/final
 
 .PHONY: cts-slice route-slice final-slice
 cts-slice: place-slice
-	$(call flow_stage,slice,4_1_cts,$(BUILD)/slice/stamps/3_5_place_dp,$(SCRIPTS)/cts.tcl $(FLOW)/slice/pre_clock_tree.tcl $(FLOW)/clock_gate_clone.tcl $(FLOW)/slice/post_clock_tree.tcl $(call sdc_files,slice),PRE_CTS_TCL POST_CTS_TCL CLOCK_TREE_SDC CLOCK_WIRE_LAYER BANK_MASTER BANK_CLOCK_LEAD BANK_CLOCK_GATE BANK_CLOCK_GATE_MASTER CTS_ARGS SKIP_CTS_REPAIR_TIMING $(REPAIR_SETTINGS),$(SLICE_SDC),do-4_cts)
+	$(call flow_stage,slice,4_1_cts,$(BUILD)/slice/stamps/3_5_place_dp,$(SCRIPTS)/cts.tcl $(FLOW)/slice/pre_clock_tree.tcl $(FLOW)/clock_gate_clone.tcl $(FLOW)/slice/post_clock_tree.tcl $(FLOW)/scan_enable_tree.tcl $(call sdc_files,slice),PRE_CTS_TCL POST_CTS_TCL CLOCK_TREE_SDC CLOCK_WIRE_LAYER BANK_MASTER BANK_CLOCK_LEAD BANK_CLOCK_GATE BANK_CLOCK_GATE_MASTER CTS_ARGS SKIP_CTS_REPAIR_TIMING $(REPAIR_SETTINGS),$(SLICE_SDC),do-4_cts)
 
 # Detailed routing starts only below an overflow of ROUTE_OVERFLOW tracks at the end of the global
 # route stage, after its repairs, counted over the capacity that global routing leaves to detailed
