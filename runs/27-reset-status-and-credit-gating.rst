@@ -151,34 +151,34 @@ port register spread, worst corner      19.2 ps             18.4 ps
 clock slew at the registers, TT         37.5 ps             44.2 ps
 power at the peak window, TT            34.20 mW            267.93 mW
 logic power, TT                         8.13 mW (-30.7%)    52.40 mW (-18.9%)
-drop at the peak, VDD and VSS          0.188%, 0.176%      2.19%, 2.23%, open
+drop at the peak, VDD and VSS           0.188%, 0.176%      2.19%, 2.23%, open
 mutants caught, all, by the own bench   80.0%               90.0%
 mutants caught, all, by both benches    96.7%               90.0%
 ======================================  ==================  ==================
 
 The project's own scripts on the same layouts:
 
-=====================================  =========================================
-script                                 result
-=====================================  =========================================
-check-final-plane, check-final-slice   fail on one rule each, "scan enable
-                                       tree": a tree net drives 43 pins in the
-                                       plane and 76 in the slice, against 32
-scan-shift-plane, scan-shift-slice     pass
-xcheck-final-plane, xcheck-final-slice pass
-flat-timing-plane                      pass, setup +73.5 ps SS, hold +10.3 ps FF
-flat-timing-slice                      fail, shift at FF: hold -1.7 ps at
-                                       ``u_ingress2.fill_slot`` (scan input),
-                                       every other mode and corner passes
-                                       (setup +45.1 ps SS, hold +3.6 ps FF func)
-slvt-plane, slvt-slice                 pass, no SLVT cells
-utilization-plane, channels-slice      pass, 53.71%, channels at most 2.15 um
-ir-peak-plane, ir-peak-slice           pass, 0.345% and 1.653% at worst
-ir-flat-slice                          pass, 1.932% VDD, 2.029% VSS
-clock-gates-plane, clock-gates-slice   91.17% (353 gates placed), 89.37% (2,003)
-power-units-plane                      pass, 8.133 mW against 9.382 mW
-power-units-slice                      fail, 52.404 mW against 51.665 mW
-=====================================  =========================================
+======================================  =========================================
+script                                  result
+======================================  =========================================
+check-final-plane, check-final-slice    fail on one rule each, "scan enable
+                                        tree": a tree net drives 43 pins in the
+                                        plane and 76 in the slice, against 32
+scan-shift-plane, scan-shift-slice      pass
+xcheck-final-plane, xcheck-final-slice  pass
+flat-timing-plane                       pass, setup +73.5 ps SS, hold +10.3 ps FF
+flat-timing-slice                       fail, shift at FF: hold -1.7 ps at
+                                        ``u_ingress2.fill_slot`` (scan input),
+                                        every other mode and corner passes
+                                        (setup +45.1 ps SS, hold +3.6 ps FF func)
+slvt-plane, slvt-slice                  pass, no SLVT cells
+utilization-plane, channels-slice       pass, 53.71%, channels at most 2.15 um
+ir-peak-plane, ir-peak-slice            pass, 0.345% and 1.653% at worst
+ir-flat-slice                           pass, 1.932% VDD, 2.029% VSS
+clock-gates-plane, clock-gates-slice    91.17% (353 gates placed), 89.37% (2,003)
+power-units-plane                       pass, 8.133 mW against 9.382 mW
+power-units-slice                       fail, 52.404 mW against 51.665 mW
+======================================  =========================================
 
 The slice's registers of ``clk`` arrive at 623.0 ps mean with 60.3 ps of skew
 at SS (346.3 ps and 38.7 ps at FF), the planes' clock pins carry 242 ps of

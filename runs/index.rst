@@ -482,6 +482,28 @@ sign-off). Hold is at the fast corner.
      - 0 (sign-off)
      - 66,287 (top's own)
      - 129,321 (die)
+   * - 28-scan-enable-tree-and-flat-timing
+     - c489844
+     - plane
+     - scan enable tree split and held after the clock tree (99 buffers on 33 nets); clean run from a fresh clone, SIGNOFF PASS, figures recorded; every project script passes
+     - +74.6 (sign-off)
+     - 0
+     - +8.9 (sign-off, FF)
+     - n/r
+     - 0 (sign-off)
+     - 13,675
+     - 10,070 (die)
+   * - 28-scan-enable-tree-and-flat-timing
+     - c489844, 65cb700
+     - slice
+     - laid out around the new plane; clean run SIGNOFF FAIL on the drop row, which c489844 had removed; again at 65cb700 with the row restored, SIGNOFF OPEN on the ir tool row, figures recorded; scan enable tree and flat timing pass, logic power 52.25 mW against 51.7
+     - +27.9 (sign-off)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 16 at the first route, 10 at the end of the stage
+     - 0 (sign-off)
+     - 66,287 (top's own)
+     - 129,321 (die)
 
 The function runs of the sign-off (bench, coverage, mutants) and the protocol
 models are recorded in 05-function-signoff and 06-protocol-models.
