@@ -13,7 +13,7 @@ scan and clock gating of every register group that holds its value. The design i
 doc/interface.rst and doc/integration.rst; the review of the plan is
 doc/design_review.rst.
 
-![The routed slice of commit 016ec5b, its cells coloured by unit: ingress ports in the strip and hub beside the PCS notch, transport stages and egress ports along the spine, each plane's egress banks in staggered rows with their input registers, configuration, TAP and MBIST in the hub; the notch's pin edges marked in and out (make picture-slice-units)](doc/pictures/slice_units.png)
+![The routed slice of commit c489844, its cells coloured by unit: ingress ports in the strip and hub beside the PCS notch, transport stages and egress ports along the spine, each plane's egress banks in staggered rows with their input registers, configuration, TAP and MBIST in the hub; the notch's pin edges marked in and out (make picture-slice-units)](doc/pictures/slice_units.png)
 
 ## Release 1.1 in progress
 
@@ -21,59 +21,57 @@ Main holds the work of release 1.1, which gates the clock of every register
 group that holds its value in some cycles (doc/specification.rst, section Clock
 gating) and fixes three faults of release 1.0's hand-off. Since the first gated
 layouts (run 26) the TAP's sticky aborted bit no longer reads 1 after the
-documented reset sequence, the plane selection's credit state is gated, and the
-slice's hub is placed at a lower density. `make signoff` ran on commit 016ec5b
-in a fresh clone with an empty build folder, and its runs recorded their
-figures in runs/signoff.csv (runs/27-reset-status-and-credit-gating.rst).
-Release 1.1 itself is not made: the slice misses its logic power target, two of
-the project's own checks fail, and no release run was made. The sections
-Targets, Sign-off status and Exit criteria below give release 1.0's figures
-(commit 7314033).
+documented reset sequence, the plane selection's credit state is gated, the
+slice's hub is placed at a lower density, the scan enable tree keeps its
+fan-out through the repairs after the clock tree, and the flat timing check
+reads the clock gates and port delays as sign-off does. `make signoff` ran on
+commit c489844 in a fresh clone with an empty build folder. The slice's whole
+sign-off ran again at commit 65cb700, which restores the open drop row that
+c489844 had removed, and the runs recorded their figures in runs/signoff.csv
+(runs/28-scan-enable-tree-and-flat-timing.rst). Release 1.1 itself is not made:
+the slice misses its logic power target and no release run was made. The
+sections Targets, Sign-off status and Exit criteria below give release 1.0's
+figures (commit 7314033).
 
-| figure | target | release 1.0 (7314033) | clean run of 016ec5b (run 27) |
+| figure | target | release 1.0 (7314033) | clean run of c489844 (run 28) |
 |---|---|---|---|
 | sign-off, plane | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN (slice:ir) | SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row at 2.19% and 2.23% |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN (slice:ir) | SIGNOFF OPEN, 28 checks pass, ir open on its 'tool:' row at 2.19% and 2.23% (run at 65cb700) |
 | flip-flops behind a clock gate, plane | figure only | 0 of 4,009 | 3,655 (91.2%), 353 gates placed |
-| flip-flops behind a clock gate, top | figure only | 8,192 of 23,362 (35.1%) | 20,882 of 23,365 (89.4%), 2,003 gates placed |
+| flip-flops behind a clock gate, top | figure only | 8,192 of 23,362 (35.1%) | 20,882 of 23,365 (89.4%), 1,849 gates placed |
 | flip-flops behind a clock gate, slice with its planes | figure only | 8,192 of 39,398 (20.8%) | 35,502 of 39,401 (90.1%) |
-| logic power at the peak window, TT, plane | 9.38 mW (20% below 11.73) | 11.73 mW | 8.13 mW (-30.7%) |
-| logic power at the peak window, TT, slice without planes and banks | 51.7 mW (20% below 64.6) | 64.6 mW | 52.40 mW (-18.9%, 0.74 mW over, fails) |
-| power at the peak window, TT | figure only | plane 37.81 mW, slice 294.5 mW | plane 34.20 mW, slice 267.93 mW |
-| plane utilization, routed | 54% (53% to 55% for 1.1) | 54.36% | 53.71% |
-| setup at SS, func and mbist | 0 ps | plane +49.1 ps, slice +19.3 ps | plane +72.9 ps, slice +47.6 ps |
-| hold at FF | 0 ps | plane +10.1 ps, slice +9.2 ps | plane +10.3 ps, slice +7.1 ps (shift) |
-| clock slew at the registers, TT | 60 ps, and no worse than 56.9 ps | plane 42.5 ps, slice 56.9 ps | plane 37.5 ps, slice 44.2 ps |
-| port register spread, the sign-off's figure | 47.05 ps | plane 13.7 ps, slice 34.3 ps | plane 19.2 ps, slice 18.4 ps |
-| global-route overflow where detailed routing starts, slice | 0 | 60 tracks | 34 tracks |
-| flat timing, every mode and corner | 0 ps slack | pass at both levels | plane passes; slice fails by 1.7 ps of hold on one scan input in shift at FF |
-| floorplan and scan rules, final layouts | every rule | pass at both levels | each level fails "scan enable tree" (43 and 76 loads on a tree net, against 32) |
+| logic power at the peak window, TT, plane | 9.38 mW (20% below 11.73) | 11.73 mW | 8.125 mW (-30.7%) |
+| logic power at the peak window, TT, slice without planes and banks | 51.7 mW (20% below 64.6) | 64.6 mW | 52.25 mW (-19.1%, 0.58 mW over, fails) |
+| power at the peak window, TT | figure only | plane 37.81 mW, slice 294.5 mW | plane 34.19 mW, slice 267.74 mW |
+| plane utilization, routed | 54% (53% to 55% for 1.1) | 54.36% | 53.86% |
+| setup at SS, func and mbist | 0 ps | plane +49.1 ps, slice +19.3 ps | plane +74.6 ps, slice +27.9 ps |
+| hold at FF | 0 ps | plane +10.1 ps, slice +9.2 ps | plane +8.9 ps, slice +10.7 ps |
+| clock slew at the registers, TT | 60 ps, and no worse than 56.9 ps | plane 42.5 ps, slice 56.9 ps | plane 37.6 ps, slice 45.7 ps |
+| port register spread, the sign-off's figure | 47.05 ps | plane 13.7 ps, slice 34.3 ps | plane 19.7 ps, slice 16.3 ps |
+| global-route overflow where detailed routing starts, slice | 0 | 60 tracks | 10 tracks |
+| flat timing, every mode and corner | 0 ps slack | pass at both levels | pass at both levels (slice setup +27.9 ps SS, hold +10.5 ps FF) |
+| floorplan and scan rules, final layouts | every rule | pass at both levels | pass at both levels |
 | scan shift, four-state, final netlists | pass | pass | pass at both levels |
-| mutants caught by the plane's own bench | 85% at a release | 86.7% | 80.0% (open) |
+| mutants caught by the plane's own bench | 85% at a release | 86.7% | 80.0% (run 27; RTL unchanged, open) |
 
 Open items of release 1.1:
 
-- The slice's logic power is 52.40 mW against 51.7 mW. The credit gating took
-  the plane selection from 1.84 to 0.50 mW, but the span limit of the gate
-  cloning, first laid out in this run, took the clock tree from 10.46 to
-  12.12 mW with 2,003 gates (run 27). This was the second of up to three
-  attempts at that target.
-- Timing repair after the clock tree removes scan enable tree buffers (plane)
-  and hangs the clock gates' test enables on the tree's nets (slice), so the
-  floorplan check's rule "scan enable tree" fails at both levels. Holding the
-  tree before the clock tree keeps it, but the same placement then ended global
-  routing over the detailed routing bar (93 tracks), so it is not in the flow.
-- The slice's flat timing misses hold by 1.7 ps on `u_ingress2.fill_slot`'s
-  scan input in shift at FF. The sign-off timed that mode at +7.1 ps with the
-  planes' timing views.
+- The slice's logic power is 52.25 mW against 51.7 mW (run 28). The credit
+  gating took the plane selection from 1.84 to 0.50 mW, but the span limit of
+  the gate cloning took the clock tree from 10.46 to 12.12 mW with 2,003 gates
+  (run 27); the placement of run 28 has 1,849 gates and 11.86 mW. Two of up to
+  three attempts at that target have been made.
 - Global routing of the slice ends its stage anywhere from 17 to 512 tracks over
-  the capacity left to detailed routing as the netlist changes a little. The
-  placement change of commit 016ec5b takes this netlist to 34, but not every
-  netlist under the bar of 75 (run 27).
+  the capacity left to detailed routing as the netlist changes a little (run
+  27). The netlist of run 28 ends at 10, but no netlist is assured of staying
+  under the bar of 75.
 - The plane's own bench catches 24 of the 30 mutants drawn for the gated RTL
-  (80.0%), against 85% at a release. The bench is locked, so no test was added.
-  The one mutant that no bench catches holds a read data gate's enable high,
-  which changes power alone.
+  (80.0%, run 27), against 85% at a release. The bench is locked, so no test was
+  added. The one mutant that no bench catches holds a read data gate's enable
+  high, which changes power alone.
+- The sign-off's drop check run alone (`--only ir`) counts no current in the
+  planes and passed at 0.98%; only the whole run gives the slice's figure
+  (run 28).
 - doc/integration.rst still gives release 1.0's power, clock insertion and
   skew. Its hand-off SDC section describes the plain SDC that `make handoff`
   now writes (runs/25-plain-handoff-sdc.rst).
@@ -88,7 +86,8 @@ then the project's own checks on the final layouts and netlists
 after the run. The release runs of both levels on the same commit, rebuilt
 again from a fresh clone, gave the same figures (runs/23-release.rst).
 runs/signoff.csv holds the figures that the last clean run recorded, now those
-of commit 016ec5b (run 27); release 1.0's are in the file as of commit 7314033.
+of commit c489844 (run 28, the slice's from its run at commit 65cb700); release
+1.0's are in the file as of commit 7314033.
 runs/index.rst lists every run.
 
 | target | limit | measured | check |
@@ -238,9 +237,9 @@ off. It runs the plane's whole sign-off and then the slice's, each recorded in
 runs/signoff.csv with its reports in build/signoff/plane and
 build/signoff/slice, and then the project's own checks on the final layouts
 and netlists, which fail the target when one fails or cannot run. On commit
-016ec5b it took 69 minutes on 8 cores to the end of the slice's sign-off and
-stopped at the first failing check of the project's own, and `make -k` ran the
-rest in 11 minutes (run 27).
+c489844 `make -k signoff` took 80 minutes on 8 cores to the end of the slice's
+sign-off; the slice's sign-off alone takes about an hour, and the project's
+scripts about 10 minutes (run 28).
 
 `make -j` is safe. Syntheses and layout stages run one at a time in a build
 whatever the jobs, each with its 8 threads, and `make -j8 synth-plane
@@ -269,7 +268,8 @@ scan rules, `make scan-shift-plane scan-shift-slice` shift through every chain
 and `make xcheck-final-plane xcheck-final-slice` check that no control output
 is unknown after reset. `make flat-timing-plane flat-timing-slice` give setup
 and hold of every mode and corner, the slice with each plane's own netlist and
-parasitics. `make slvt-plane slvt-slice`, `make utilization-plane` and `make
+parasitics, with the clock gates read as sign-off reads them and the port
+delays of the hand-off's plain SDC of each mode and corner. `make slvt-plane slvt-slice`, `make utilization-plane` and `make
 channels-slice` give the SLVT share, the plane's utilization and the plain
 channels around the planes. `make ir-peak-plane ir-peak-slice` give the static
 drop at 1.25 times the workload's peak power from the instance power of the
