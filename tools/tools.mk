@@ -443,6 +443,17 @@ xcheck-final-slice: final-slice final-plane
 xcheck-faults:
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh plane rtl --patch $(ROOT)/tests/cases/xcheck_plane_valid_no_reset.patch
 	@$(SIM_SETTINGS) bash $(TOOLS)/xcheck.sh slice rtl --patch $(ROOT)/tests/cases/xcheck_egress_sop_no_reset.patch
+
+# tdo at the slice's ports against a model of the TAP, in every state, from three seeds
+TAP_SEEDS ?= 1 2 3
+.PHONY: tap-ports tap-ports-faults
+tap-ports:
+	@$(SIM_SETTINGS) bash $(TOOLS)/tap_ports.sh $(TAP_SEEDS)
+
+# the check must fail on an RTL copy whose TAP drives tdo high outside the shift states
+tap-ports-faults:
+	@$(SIM_SETTINGS) bash $(TOOLS)/tap_ports.sh --patch $(ROOT)/tests/cases/tap_tdo_idle_high.patch $(TAP_SEEDS)
+
 # static drop at 1.25 times the workload's peak power, from the instance power of a sign-off run on
 # the same DEF: the level's whole run, or one with --only power
 # OpenROAD's analyze_power_grid gave the routed plane a 121 mV drop with every instance at zero power,
