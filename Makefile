@@ -27,7 +27,7 @@ early-slice: synth-slice
 	$(SIGNOFF) run signoff/slice.toml --early build/slice/synth/xbar_slice.v -j $(SIGNOFF_CORES) --out build/ci/slice-early
 
 # what continuous integration runs on every landing
-ci: function ci-flow early
+ci: function ci-flow early tap-ports tap-ports-faults
 test: ci
 
 # development unit benches, outside ci, with the clock gate model of the four-state check

@@ -181,6 +181,8 @@ Closed:
   (doc/specification.rst, section RTL freeze).
 - The slice testbench (twelve runs) and a plane bench pass on the RTL and on
   both final netlists, and coverage and the mutant draws pass at both levels.
+- `tdo` at the slice's ports in every TAP state, against a model of the TAP
+  (`make tap-ports`, under `make ci`).
 - Reference model and both Murphi protocol models (runs/06-protocol-models.rst).
 - Constraints for func, shift and mbist at both levels.
 - Both levels routed to GDS from committed files by `make signoff`, with the
@@ -230,7 +232,26 @@ the hand-off abstract.
 `make ci` is the test command, and .ci/run installs what it needs and runs it. It
 runs the sign-off of the sources at both levels (lock, design, bench,
 coverage, mutants), the plane's flow through global placement with its checks
-and equivalence proof, and the early constraint run of both levels.
+and equivalence proof, the early constraint run of both levels and the TAP port
+test.
+
+The TAP port test (`make tap-ports`, tests/tap/tap_ports_tb.sv) drives the
+slice's TAP pins with directed and random IR and DR scans, pauses, and TAP
+resets by `tms` and by `trst_n` pulses (in Shift-DR, Shift-IR, Pause-DR,
+Run-Test/Idle and Select-IR-Scan, and at random). It compares `tdo` before
+every rising and every falling edge of `tck` with a model of the TAP taken
+from *Cardamom-XBAR interface*, section TAP, which expects 0 outside Shift-IR
+and Shift-DR. It also fails when `tdo` changes other than at a falling edge of
+`tck` or as `trst_n` falls. It runs seeds 1, 2 and 3, and fails unless each of
+the 16 states and each kind of instruction had `tdo` compared. `make
+tap-ports-faults` runs the same seeds on a copy of the RTL whose TAP drives
+`tdo` high outside the shift states (tests/cases/tap_tdo_idle_high.patch), and
+passes only when every seed fails. At commit 7895233 the RTL passed with
+16,129, 16,135 and 16,199 samples compared, and the faulty copy failed 4,874,
+5,454 and 4,692 of them. The test runs on the RTL only. It does not check
+MBIST_STATUS once a test has been started, nor a core reset after the first.
+Its rule on when `tdo` may change holds for the RTL and for a netlist
+simulated without delays.
 
 `make signoff` rebuilds both levels from the committed files and signs them
 off. It runs the plane's whole sign-off and then the slice's, each recorded in
